@@ -1,0 +1,25 @@
+// Reset synchronizer: asynchronous assertion, release on the second clock edge.
+module pbuf_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  logic meta;
+  logic held;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      meta <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      held <= meta;
+    end
+  end
+
+  // scan controls the reset directly
+  assign rst_out_n = scan_mode ? rst_in_n : held;
+
+endmodule

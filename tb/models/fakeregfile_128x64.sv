@@ -1,0 +1,33 @@
+// Simulation model of the 128x64 two-port register file macro, with the pins of its LEF view.
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [128];
+
+  // masked write
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Both clocks come from one net in this design, so a write sampled at the read edge to the
+  // same word is a read during write, and its data is unknown.
+  always_ff @(posedge rclk) begin
+    if (ren_in && !(wen_in && waddr_in == raddr_in)) begin
+      rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule
