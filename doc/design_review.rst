@@ -1,0 +1,109 @@
+Aosta-PBUF design review
+========================
+
+The review was made against the requirements and the plan before design work began. Concrete
+cases were worked through the plan cycle by cycle and its budgets were recomputed. Only faults that
+could be shown with a failing case were kept, and the plan carries the fixes below. Bench runs are
+named by their ``+test=NAME`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A queue picked at edge 5 and again at edge 6. The second pick cannot see the first claim, so
+       advancing the pointer at the claim reads cell 0 twice, and advancing it at the pick reads
+       cell 1 twice after a read ahead. Forbidding back-to-back picks halves a lone queue's rate,
+       below the link's 781 M cells/s.
+     - serious
+     - The pick advances the departure pointer. When a claim does not read its head, the queue's
+       pick in flight is cancelled and the queue picks its head again first.
+     - ``make model``, ``+test=hot_queue``, ``+test=conflicts`` (read ahead then a repeat pick)
+   * - R2
+     - Sequence numbers 0, 1 and 2 enter an empty queue on consecutive edges. The pick of 0 reads
+       word ``{q, 000}`` at the edge where the descriptor of 2 is written into another lane of it.
+     - serious
+     - A descriptor write whose word is read in that cycle waits one cycle, and visibility follows
+       the completed write.
+     - ``+test=latency`` with back-to-back cells into an empty queue and the register file model
+       returning unknown data on a read of a word written at that edge
+   * - R3
+     - Both heads in one slice and the winner's cell behind its head in the same slice. The
+       last-conflict rule leaves one port without a read in about 1.4% of cycles, so it delivers in
+       about 98.6% of cycles, below the 99% goal.
+     - serious
+     - The port whose cell behind is readable reads it, and the other reads its head. The
+       last-conflict rule decides only when both or neither can. The loss falls to about 0.23% per
+       port.
+     - ``+test=workload`` (``port_throughput_pct`` at least 99), ``+test=conflicts``, the depth test
+       at ``RESEQ_DEPTH`` 3 and 6
+   * - R4
+     - A two-entry output skid. When ``out*_ready`` falls at edge t, the picks of edges t-4 to t are
+       in flight, and each read ahead leaves one cell of backlog, so cells are lost. Credits for two
+       entries halve the rate.
+     - serious
+     - Five skid entries per port beside the resequencer. Picks stop when the cells held plus the
+       reads in flight would exceed them. The size estimate was corrected.
+     - ``+test=stalls`` with random and long stalls, ``make model``
+   * - R5
+     - A queue at 63 with both ingress ports on it. A "holds 64" check admits both, the second cell
+       takes a sequence number 64 above the head's and overwrites its descriptor. Giving the place
+       to port 0 every time starves ingress 1.
+     - serious
+     - Two cells for one queue only at 62 or fewer. A single place goes by a rotating pointer. Fill
+       falls only when the head departs.
+     - ``+test=queue_limit``
+   * - R6
+     - Registers behind clock gates enabled only by their load see no edge during reset.
+       Configuration stays unknown after power-up, and a valid skid or read-ahead entry survives a
+       core reset, so a cell from before the reset leaves after it.
+     - serious
+     - Every clock gate's enable includes the synchronized reset.
+     - four-state simulation after reset, ``+test=core_reset``
+   * - R7
+     - The 620 ps budget on ``in*_ready`` seemed to leave no room for a 200 to 240 ps clock
+       insertion delay from the south edge.
+     - no fault
+     - None needed. Port budgets count from the mean clock arrival at the block's registers, so the
+       insertion delay cancels. A port register must stay within 5% of the period of the mean.
+     - sign-off port budgets and clock checks in ``func``, clock tree record in runs/
+   * - R8
+     - ``in*_ready`` and ``out*_valid`` registers with synchronous reset fall only at the first edge
+       after the reset asserts, so one transfer is taken into the reset.
+     - minor
+     - These outputs and ``apb_pready`` are gated by the asynchronously asserted reset before their
+       pins.
+     - ``+test=core_reset``, ``+test=apb_reset``, each with a reset asserted between edges
+   * - R9
+     - With ``out1_ready`` held low, port 1's queues fill, both ingress ports stop at the first cell
+       for a full queue, and egress 0 runs dry. Ranking also gives a short queue no bound.
+     - minor
+     - None in the design. Both are consequences of the required service and are stated in the
+       specification.
+     - ``+test=egress_stall`` (both ports resume at full rate, then the ranked order of one port)
+   * - R10
+     - Macro inputs need 50 ps of hold (55 ps with the derate) plus 8 ps of uncertainty, and a scan
+       flip-flop at FF gives about 40 ps, so about 2,170 macro inputs miss hold by 15 to 27 ps.
+     - minor
+     - Each macro's clock pin is driven one tree level above its input registers' leaf, about 25 ps
+       earlier, and the channels keep room for hold buffers.
+     - hold at FF in sign-off, clock tree record in runs/ with the macro clock offsets
+   * - R11
+     - With a five-entry skid and cells at 0.11 um2, the estimate is about 54,000 cells at depth 4
+       and 52,700 at depth 3, so no depth reaches 50,000, and the core grows to about 295 x 197 um.
+     - minor
+     - Estimate and outline corrected. The first synthesis sets the depth nearest 50,000, and any
+       remaining difference corrects the planned size.
+     - first-synthesis record in runs/ with the depth chosen
+   * - R12
+     - A register stage added on the write crossbar makes a write reach the SRAM one edge later, on
+       the edge of a later claim's read of the same slice.
+     - minor
+     - An extra stage goes on the read crossbar. A write-side stage needs a matching stage between
+       the claim and the slice input register. The specification states which stages exist.
+     - all bench runs at the pipeline as built, ``+test=latency`` (11 cycles)

@@ -1,0 +1,409 @@
+Aosta-PBUF interface specification
+==================================
+
+Aosta-PBUF takes 256-bit cells on two ingress ports, holds them in 32 queues and delivers each
+queue's cells in order on one of two egress ports. All cell ports run on ``clk`` at 1.05 GHz and
+move at most one cell per cycle. Registers are reached over APB on ``apb_pclk``, which is
+asynchronous to ``clk``.
+
+Edge k is the rising edge of ``clk`` that ends cycle k. A transfer on a valid/ready pair happens at
+an edge at which valid and ready are both high, and at no other edge.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 12 54
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 952 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously, released inside by a synchronizer
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, asserted asynchronously, released inside by a synchronizer
+   * - ``in0_valid``, ``in1_valid``
+     - in
+     - 1
+     - ``clk``
+     - a cell is offered
+   * - ``in0_ready``, ``in1_ready``
+     - out
+     - 1
+     - ``clk``
+     - the port can take a cell at this edge, from a register
+   * - ``in0_data``, ``in1_data``
+     - in
+     - 256
+     - ``clk``
+     - cell contents, carried unchanged
+   * - ``in0_queue``, ``in1_queue``
+     - in
+     - 5
+     - ``clk``
+     - queue number, bit 4 selects the egress port
+   * - ``in0_eop``, ``in1_eop``
+     - in
+     - 1
+     - ``clk``
+     - end of packet, carried unchanged and not interpreted
+   * - ``out0_valid``, ``out1_valid``
+     - out
+     - 1
+     - ``clk``
+     - a cell is offered, from the output register
+   * - ``out0_ready``, ``out1_ready``
+     - in
+     - 1
+     - ``clk``
+     - the link takes the cell at this edge
+   * - ``out0_data``, ``out1_data``
+     - out
+     - 256
+     - ``clk``
+     - cell contents
+   * - ``out0_queue``, ``out1_queue``
+     - out
+     - 5
+     - ``clk``
+     - queue number of the cell, bit 4 constant (0 on port 0, 1 on port 1)
+   * - ``out0_eop``, ``out1_eop``
+     - out
+     - 1
+     - ``clk``
+     - end of packet as received
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_pclk``
+     - byte address, 4 KB window
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_pclk``
+     - read data, valid with ``apb_pready`` on a read
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_pclk``
+     - high for exactly the last cycle of each transfer
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_pclk``
+     - error, valid with ``apb_pready``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode, bypasses both reset synchronizers
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - both
+     - chain n on bit n, chains 0 to 6 on ``clk`` and chain 7 on ``apb_pclk``
+
+============ ============ ============== ===================================================
+mode         ``scan_en``  ``scan_mode``  clocks
+============ ============ ============== ===================================================
+``func``     0            0              ``clk`` 952 ps, ``apb_pclk`` 10 ns
+``shift``    1            1              both 10 ns
+capture      0            1              test patterns only
+============ ============ ============== ===================================================
+
+In ``func`` both test inputs must be held at 0. ``scan_out`` has no meaning outside ``shift``.
+
+Queues
+------
+
+A cell sent with queue number q is delivered on egress port q[4] with ``out*_queue`` equal to q.
+Bits 3:0 select one of the 16 queues of that port. ``out0_queue[4]`` is the constant 0 and
+``out1_queue[4]`` the constant 1. Both ingress ports accept all numbers from 0 to 31.
+
+A queue holds at most 64 cells. The buffer holds at most 1,536 cells (six slices of 256), which is
+less than 32 full queues, so the buffer can fill before any queue does.
+
+Ingress ports
+-------------
+
+* The block samples ``in*_data``, ``in*_queue`` and ``in*_eop`` at the transfer edge.
+* ``in*_ready`` comes from a register and never depends on ``in*_valid``. The sender may raise or
+  drop ``in*_valid`` in any cycle.
+* Each cell taken is delivered exactly once, unless a core reset discards it.
+* Each port holds up to three accepted cells that wait for admission (input register, skid entry
+  and header register). ``in*_ready`` falls before they could overflow, and the cycle in which it
+  falls is set by the RTL.
+* ``in*_ready`` is low while the port is disabled in ``CTRL`` and while the core is in reset. Cells
+  already accepted on a disabled port are still admitted and delivered.
+* A port accepts one cell per cycle for as long as its cells are admitted at that rate, which holds
+  while their queues and the buffer have room.
+
+Egress ports
+------------
+
+* ``out*_valid``, ``out*_data``, ``out*_queue`` and ``out*_eop`` come from the output register.
+  No output depends on ``out*_ready`` within the cycle.
+* Once ``out*_valid`` is high it stays high, with the same cell, until the cell leaves. Only a core
+  reset drops it, and the cell is then discarded.
+* ``out*_data``, ``out*_queue[3:0]`` and ``out*_eop`` have no meaning while ``out*_valid`` is low.
+* ``out*_ready`` may change in any cycle. While it is low the port holds its cells and loses none.
+* Under uniform load over all 32 queues, with both ingress ports full and ``out*_ready`` high, the
+  lower of the two egress ports delivers a cell in at least 99% of cycles once the buffer has
+  filled (figure ``port_throughput_pct``).
+* A single backlogged queue is delivered at one cell per cycle.
+* While a port is disabled in ``CTRL`` it starts no new pick. Cells whose reads are in flight
+  still leave, in order. Whether a cell read ahead of a head that is not yet read leaves before the
+  port is enabled again is set by the RTL.
+
+Order
+-----
+
+* The cells of one queue leave in sequence order. Sequence numbers are given at admission.
+* Cells of one queue sent on one ingress port leave in the order they were accepted.
+* Cells of one queue sent on different ingress ports leave in admission order. Which port goes
+  first is free, except that two cells admitted at the same edge leave port 0's cell first.
+* There is no order between queues, and none between the two egress ports.
+* ``in*_eop`` is not interpreted. Packets sent to one queue from both ingress ports at once
+  interleave at cell level, and keeping them apart is the sender's job.
+
+Latency
+-------
+
+A cell that enters an empty queue and meets no contention leaves 11 cycles after it is accepted.
+It is accepted at edge 0, ``out*_valid`` rises after edge 10, and the cell leaves at edge 11 with
+``out*_ready`` high. The requirement is at most 13 cycles (figure ``empty_queue_latency_cycles``).
+
+Contention adds cycles. A cell can wait for a place in its queue or in the slices, for its
+descriptor write (one cycle when a read of the same table word falls in that cycle), for a read
+lost to a slice conflict, behind queues ranked above it, and for ``out*_ready``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - two ingress cells for one queue in one cycle, queue at 62 or fewer
+     - Both are admitted at one edge when the write queue of their egress port has space and two
+       slices can take a write. Port 0's cell takes the lower sequence number and leaves first.
+   * - two ingress cells for one queue, queue at 63
+     - One is admitted, chosen by a rotating pointer between the ingress ports. The other waits
+       for the next place. No cell is overwritten.
+   * - a queue held at 63 with both ingress ports waiting on it
+     - A single free place goes to the port that did not take the last single place, and when two
+       places are free both cells are admitted. Both ports progress.
+   * - a queue at 64
+     - Its next cell waits in the header register of its ingress port. Later cells on that port
+       wait behind it, for any queue and either egress port. The other ingress port is not held
+       by it.
+   * - one slice place left for two admissible cells
+     - One cell is admitted by the same rotating pointer. The other waits.
+   * - two cells admitted in one cycle
+     - They go to two different slices, the two least occupied that are neither claimed nor full.
+   * - the buffer full (1,536 cells)
+     - No cell is admitted. Each ingress port's ready falls once its three places are taken.
+       Admission resumes as reads free places, and no cell is lost.
+   * - two egress heads in one slice
+     - The port whose cell behind its head lies in another slice reads that cell, and the other
+       port reads its head. When both or neither could, the port that lost the last such conflict
+       reads its head, and the other reads its cell behind if it can. A port loses its read only
+       when both heads and both cells behind them lie in one slice. Which port loses first after
+       reset is set by the RTL.
+   * - a read and a write on one slice in one cycle
+     - The read goes ahead and the write is placed in another slice. Reads never wait for writes.
+   * - a write to an address freed by a read
+     - The address is free from the read's claim edge, and any later write to it reaches the SRAM
+       after the read.
+   * - a descriptor write and a read of one table word in one cycle
+     - The write waits one cycle, and the read returns the word as it was. The cell becomes
+       visible one cycle later.
+   * - two descriptors for one egress port with equal parity in one cycle
+     - They are written on consecutive cycles, in admission order.
+   * - a cell read ahead of its head
+     - It waits in the resequencer until its head has left. Its queue's fill falls by two when the
+       head departs.
+   * - an egress port stalled (``out*_ready`` low)
+     - The output register holds its cell and at most five more arrive in the skid. The port
+       then starts no read, and its queues fill up to 64 cells each. The first cell for a full
+       queue then holds its ingress port, so both ingress ports can stop and the other egress port
+       can run dry. When ``out*_ready`` returns, both egress ports resume at full rate. No cell is
+       lost.
+   * - a short queue beside a longer one on one port
+     - The longer queue is served first. A short queue has no bound on its wait while a longer
+       queue of its port stays at least as long.
+   * - an APB access during or right after a reset
+     - See the reset section below.
+
+Resets
+------
+
+Each reset acts with its clock running and may be asserted at any time, also between clock
+edges.
+
+Core reset alone (``rst_n`` low, ``apb_presetn`` high):
+
+* From the fall of ``rst_n``, ``in*_ready`` and ``out*_valid`` are low. No cell transfers at any
+  edge while ``rst_n`` is low, including the edge at which the reset begins.
+* All cells in the block are discarded. Queues, slices and sequence numbers return to empty and 0,
+  the counters to 0, ``CTRL`` to 0x0000_000F and ``SCRATCH`` to 0.
+* The APB side sees the core reset two or three ``apb_pclk`` edges after ``rst_n`` falls. While
+  it does, each APB transfer ends in its first access-phase cycle with ``apb_pslverr`` high and
+  ``apb_prdata`` 0, and has no effect. A transfer that was waiting for the core ends the same way.
+* A transfer that ends normally before the APB side sees the reset loses its effect to the reset,
+  since the reset clears all core registers.
+* A core reset shorter than three ``apb_pclk`` cycles may pass unseen by the APB side. A transfer
+  waiting for the core then completes normally, and takes effect, after the core leaves reset.
+* After ``rst_n`` rises, the core leaves reset at the second or third ``clk`` edge, and
+  ``in*_ready`` rises after that. The exact edge is set by the RTL. A sender must wait for
+  ``in*_ready`` as usual.
+* An APB transfer whose access phase begins within four ``apb_pclk`` cycles after ``rst_n`` rises
+  ends either as in reset or normally, never partly. Later transfers are normal.
+
+APB reset alone (``apb_presetn`` low, ``rst_n`` high):
+
+* From the fall of ``apb_presetn``, ``apb_pready`` is low, and no transfer completes while
+  ``apb_presetn`` is low, including at the edge at which the reset begins.
+* The core keeps moving cells with its present ``CTRL``, and counters keep counting.
+* A transfer in progress is abandoned. A write that the core had already performed keeps its
+  effect, and one that it had not is lost. A write therefore acts once or not at all.
+* The first transfer after ``apb_presetn`` rises completes normally. It can take extra wait
+  states while the core side finishes the previous handshake.
+
+Both resets together act as a core reset and an APB reset. At power-up both resets must be asserted
+with both clocks running.
+
+APB transfers
+-------------
+
+The APB port follows APB3 with wait states and ``apb_pslverr``. Each access crosses to the core
+domain and back, so a transfer has three or four wait states when the bridge is idle. A transfer
+that follows at once can take two more while the previous handshake ends. The exact counts are set
+by the RTL, and a master must rely only on ``apb_pready``.
+
+* Accesses are 32 bits. An address with ``apb_paddr[1:0]`` other than 0 is unmapped.
+* A read of an unmapped offset returns 0 and ends with ``apb_pslverr`` high.
+* A write to an unmapped offset or to a read-only register is ignored and ends with
+  ``apb_pslverr`` high.
+* Any write to a counter sets it to 0 and ends without error, whatever the write data.
+* Bits of ``CTRL`` above bit 3 read 0 and ignore writes without error.
+* A change of ``CTRL`` has taken effect on the ports by the time its write transfer completes.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 14 38
+
+   * - offset
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5042_5546
+     - identification, "PBUF" in ASCII
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_000F
+     - bit 0 ingress 0 enable, bit 1 ingress 1 enable, bit 2 egress 0 enable, bit 3 egress 1
+       enable
+   * - 0x008
+     - ``SCRATCH``
+     - RW
+     - 0x0000_0000
+     - free for software
+   * - 0x010
+     - ``IN0_CELLS``
+     - RO, write clears
+     - 0
+     - cells accepted on ingress 0
+   * - 0x014
+     - ``IN1_CELLS``
+     - RO, write clears
+     - 0
+     - cells accepted on ingress 1
+   * - 0x018
+     - ``OUT0_CELLS``
+     - RO, write clears
+     - 0
+     - cells delivered on egress 0
+   * - 0x01C
+     - ``OUT1_CELLS``
+     - RO, write clears
+     - 0
+     - cells delivered on egress 1
+   * - 0x020
+     - ``OUT0_AHEAD``
+     - RO, write clears
+     - 0
+     - reads of the cell behind the head on egress 0
+   * - 0x024
+     - ``OUT1_AHEAD``
+     - RO, write clears
+     - 0
+     - reads of the cell behind the head on egress 1
+   * - 0x040 + 4 s, s = 0 to 5
+     - ``SLICE_OCC[s]``
+     - RO
+     - 0
+     - cells held in slice s, 0 to 256
+   * - 0x080 + 4 q, q = 0 to 31
+     - ``QUEUE_FILL[q]``
+     - RO
+     - 0
+     - fill of queue q, 0 to 64, with q = {port, queue}
+
+Every other offset is unmapped.
+
+* The counters are 32 bits wide and wrap. A read includes all events that completed before the
+  transfer began, and none that completed after it ended.
+* After a clearing write, a counter holds the events since the core performed the write, which
+  lies between the start and the end of that transfer.
+* ``SLICE_OCC[s]`` counts a cell from its admission edge until the edge at which its read enters
+  the slice.
+* ``QUEUE_FILL[q]`` counts a cell from its admission edge until its read is claimed. A cell read
+  ahead stays counted until its head is read. Cells waiting in the ingress ports are in neither
+  count.
+* When no cell moves, the sum of ``QUEUE_FILL`` exceeds the sum of ``SLICE_OCC`` by the cells held
+  in the resequencers, and a full buffer shows 256 in each ``SLICE_OCC``.

@@ -1,0 +1,569 @@
+Aosta-PBUF design specification
+===============================
+
+Aosta-PBUF is the load-balanced cell buffer that sits between the distribution crossbar of the
+switch fabric chip and two of its 200 Gb/s output links. The chip holds 32 of these buffers. Two
+ingress ports write 256-bit cells into six single-port SRAM slices, and two egress ports read them
+back in per-queue order. Each egress port serves 16 queues. The block is built flat in ASAP7 as
+one level with top module ``aosta_pbuf``, and it is controlled over APB.
+
+The clock follows from the cell rate. A 200 Gb/s link carries 200 Gb/s / 256 bit = 781.25 M
+cells/s, and the fabric's 1.34x speedup raises this to 1.047 G cells/s. We run the core at
+1.05 GHz (952 ps), and each port moves one cell per cycle.
+
+Names
+-----
+
+======================== ================================================================
+item                     name
+======================== ================================================================
+level, top module        ``aosta_pbuf``
+core clock, reset        ``clk`` (952 ps), ``rst_n`` (active low, asynchronous assert)
+APB clock, reset         ``apb_pclk`` (10 ns, asynchronous to ``clk``), ``apb_presetn``
+modes                    ``func``, and ``shift`` with both clocks at 10 ns
+sizing parameter         ``RESEQ_DEPTH``, planned 4, accepted range 3 to 6
+======================== ================================================================
+
+Ports and sides
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 14 20
+
+   * - interface
+     - ports
+     - side
+     - budget in ``func``
+   * - ingress 0, 1
+     - ``in0_valid``, ``in0_ready``, ``in0_data[255:0]``, ``in0_queue[4:0]``, ``in0_eop``, and
+       the same for ``in1_``
+     - west, upper half
+     - 620 ps input, 620 ps output on ``in*_ready``
+   * - egress 0, 1
+     - ``out0_valid``, ``out0_ready``, ``out0_data[255:0]``, ``out0_queue[4:0]``,
+       ``out0_eop``, and the same for ``out1_``
+     - east, lower half
+     - 430 ps input and output
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - south
+     - 4 ns input and output
+   * - clocks, resets
+     - ``clk``, ``rst_n``, ``apb_pclk``, ``apb_presetn``
+     - south, ``clk`` at the middle
+     -
+   * - scan
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - 4 ns in ``shift``
+
+A queue number has five bits. Bit 4 selects the egress port and bits 3:0 the queue within it, so
+the block holds 32 queues. ``out0_queue[4]`` is always 0 and ``out1_queue[4]`` always 1. The
+sign-off configuration lists these two constant outputs as allowed, with that reason. Handshakes,
+ordering, outcomes and the register map are given in the interface specification.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - unit
+     - count
+     - contents
+   * - ``pbuf_ingress``
+     - 2
+     - input register, one skid entry behind a registered ``in*_ready``, header register
+   * - ``pbuf_stamp``
+     - 1
+     - 32 sequence counters of 6 bits, 32 fill counters (0 to 64), admission
+   * - ``pbuf_alloc``
+     - 1
+     - slice choice, per-slice occupancy, free-address bitmaps (256 bits per slice)
+   * - ``pbuf_slice``
+     - 6
+     - slice input register (read or write), lane select of the write data, SRAM wrapper
+   * - ``pbuf_table``
+     - 2
+     - descriptor write queue, even and odd descriptor macros
+   * - ``pbuf_sched``
+     - 2
+     - per-queue visible counts and departure pointers, occupancy-ranked pick, descriptor fetch
+   * - ``pbuf_claim``
+     - 1
+     - joint slice claim of both egress ports, head or the cell behind it
+   * - ``pbuf_rdxbar``
+     - 1
+     - read crossbar from six slices to two ports, capture register
+   * - ``pbuf_reseq``
+     - 2
+     - ``RESEQ_DEPTH`` entries for cells read ahead, five-entry output skid, output register
+   * - ``pbuf_apb``, ``pbuf_regs``
+     - 1 each
+     - APB bridge on ``apb_pclk``, registers and counters on ``clk``
+   * - wrappers
+     -
+     - ``pbuf_clock_gate``, ``pbuf_sync``, ``pbuf_reset_sync``, ``pbuf_sram_256x256``,
+       ``pbuf_rf_128x64``
+
+Pipeline
+--------
+
+Edge k is the rising edge of ``clk`` that ends cycle k. A cell accepted at edge 0 (valid and ready
+both high) moves as follows when it enters an empty queue and meets no contention.
+
+====== ===================================================================================
+edge   step
+====== ===================================================================================
+0      input register takes the cell
+1      header register
+2      stamp, slice and slice address chosen together in cycle 2, slice input register loads
+       the write, descriptor enters its egress port's write queue
+3      SRAM write, descriptor written to the even or odd table macro
+4      the queue's visible count includes the cell
+5      pick of the queue, head and next descriptors read from both table macros
+6      claim register holds the head, or the cell behind it when the head's slice is taken
+7      slice input register loads the read, the allocator places this cycle's writes around it
+8      SRAM read
+9      read crossbar into the capture register
+10     output register, ``out*_valid`` high
+11     the cell leaves with ``out*_ready`` high
+====== ===================================================================================
+
+The latency is 11 cycles against the required 13. The write side has no register between the
+header register and the slice input register, and the read side has the capture register only.
+
+One more register stage on the read crossbar still fits within 13 and can be added if placement
+calls for it. A stage on the write side is allowed only together with a matching stage between the
+claim register and the slice input register. Without it a write would reach the SRAM one edge
+later, on the edge of a later claim's read of the same slice.
+
+Memories and descriptors
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 14 8 28
+
+   * - role
+     - macro
+     - size (um)
+     - count
+     - pins
+   * - cell slice, 256 cells of 256 bits, single port
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 6
+     - M4, one vertical edge, ``rd_out`` lower half, ``wd_in`` upper half, address, control and
+       clock at the top
+   * - descriptor table, 128 words of 64 bits, two port
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4
+     - M4, one vertical edge
+
+Both macro views are typical-only. Their paths carry a 10% derate, and figures that rest on them
+are estimates. The kit has no usable model of the register file, so ``pbuf_rf_128x64`` wraps
+a behavioral model of our own with the macro's pins. Both models return unknown data on a read of a
+word written at the same edge and do not hold their output between reads, and the design depends on
+neither behaviour.
+
+Each egress port has two table macros, one for even and one for odd sequence numbers. A cell's
+descriptor is ``{eop, slice[2:0], address[7:0]}`` in bits 11:0 of a 16-bit lane, with bits 15:12
+written 0.
+
+* The word address is ``{queue[3:0], seq[5:3]}``.
+* The lane is ``seq[2:1]``, written with the lane's write mask.
+* ``seq[0]`` selects the even or the odd macro.
+
+Both ingress ports can send a cell for one egress port with the same parity in one cycle, which
+would need two writes to one macro. Descriptors therefore pass through a short in-order write queue
+per port that retires up to one even and one odd entry per cycle. Four descriptors of a queue share
+a word, so an entry whose word is read from its macro in that cycle is held for one cycle. A queue
+counts a cell as visible only after its descriptor write has completed, so no read meets a write on
+one word. The write queue's space flag is a register and means that two more descriptors fit. No
+cell for a port is admitted while the flag of its write queue is low.
+
+Admission
+---------
+
+The stamp, the slice and the slice address of a cell are chosen in one cycle, and its descriptor
+enters the write queue at the same edge. A cell that cannot take all of them waits whole in the
+header register. Stamping order, slice write order and descriptor order are therefore the same,
+and a queue's cells become visible in sequence order.
+
+* A header cell for queue q is admitted when q has room, its egress port's write queue has space
+  and a slice can take it.
+* When both ingress ports hold a cell for one queue, both are admitted only while the queue holds
+  62 or fewer, and port 0's cell takes the lower sequence number.
+* A single remaining place, in a queue at 63 or in the one writable slice, goes to one port by a
+  rotating pointer that moves past the port served. Neither ingress port can then hold the other
+  off.
+* The fill of a queue rises with each admitted cell and falls only when its head departs. A cell
+  read ahead of its head frees no fill place until the head departs, and the fill then falls by
+  two.
+* A cell that cannot be admitted waits in the header register. ``in*_ready`` falls early enough
+  that the input register and the skid entry hold the cells already accepted.
+
+A queue holds at most 64 cells, the depth of its descriptor table, and sequence numbers wrap at 64.
+The rule at 63 keeps two cells of one queue from taking numbers 64 apart, which would overwrite the
+head's descriptor.
+
+Slice choice
+------------
+
+The allocator decides in the cycle in which the slice input registers take the reads of the claim
+register. That is cycle 2 of the cell being written and cycle 7 of the cell being read, and both
+act on the same SRAM edge.
+
+* It sees both claims and its choice of the last cycle as they are, and slice occupancies at most
+  one cycle old.
+* It takes the two least-occupied slices that are neither claimed for a read nor full (256 cells).
+* Ties are broken by a rotating pointer that moves past its last choice. A fixed order would load
+  the first slices and starve the last, as the comparison in section IV.1 of "A fully
+  interconnected ATM switch, part 1" shows for its fixed polling order.
+* Two cells go to two different slices, and no write goes to a claimed slice. Reads never wait
+  for writes.
+* The slice address is the lowest free address of the slice. The allocator keeps the two lowest
+  free addresses of each slice in registers, since one slice can take writes on consecutive edges.
+* A read frees its address at the claim edge (edge 7). The same address can be written from the
+  next decision on, and that write reaches the SRAM after the read.
+
+With two slices claimed, four remain, and two cells need two of them. Because the allocator keeps
+the slices evenly filled, fewer than two have room only near the full buffer.
+
+Egress scheduling
+-----------------
+
+The scheduler of each port picks, in each cycle, the eligible queue with the highest occupancy and
+breaks ties with a rotating pointer. This is the occupancy-ranked service of "A fully
+interconnected ATM switch, part 1", section II.2, with its fixed tie order replaced. A queue is
+eligible when it holds a visible cell that is not yet picked. The exact count used for ranking is
+set by the RTL.
+
+* Both table macros are read in the pick cycle, so the head descriptor and the one behind it
+  arrive together.
+* The pick advances the queue's departure pointer as it fetches, so one queue can be picked on
+  consecutive cycles and a lone backlogged queue runs at one cell per cycle.
+* When a claim does not read its head, the pick of that queue still in flight is cancelled, and the
+  queue picks its head again before any other queue of the port is served. Without the cancel a
+  cell would be read twice.
+* While ``out_enable`` of a port is 0, the port starts no pick. Cells already picked still leave.
+
+Joint claim
+-----------
+
+``pbuf_claim`` gives each egress port at most one slice per cycle. The rule reads past a blocked
+head, as the dual-queue structure of "A Fibre Channel gigabit packet switch", section III.3, routes
+a frame from its second input buffer when the head frame's output is busy.
+
+* When the two heads lie in different slices, both heads are read.
+* When they share a slice, the port whose cell behind its head lies in another slice reads that
+  cell, and the other port reads its head.
+* When both ports, or neither, could read the cell behind, the port that lost the last conflict
+  reads its head. The other port reads the cell behind if it can, and reads nothing otherwise.
+* A port can read the cell behind only when that cell is visible, its queue holds no cell read
+  ahead already and its resequencer has a free entry. When all its entries are held, the port
+  reads no cell ahead.
+
+A port then loses a read only when both heads and both cells behind them lie in one slice. With
+cells spread over six slices that is about (1/6)^3 = 0.46% of cycles, shared between the two ports,
+so about 0.23% per port under uniform load. The required goal is at least 99% of cycles. If the
+measured figure misses it, the allocator can also avoid the slice of a cell's predecessor in its
+queue.
+
+Resequencer and output skid
+---------------------------
+
+``pbuf_reseq`` holds the cells read ahead of their heads, at most ``RESEQ_DEPTH`` per port and one
+per queue. A cell in order passes to the output register, and a held cell follows its head.
+
+The output skid has five entries per port. ``out*_ready`` enters a register before it stops picks,
+so when it is low at edge t the picks of edges t-4 to t are still in flight, one each in the table
+read, claim, slice input, SRAM and capture stages. Picks stop while the cells held in the skid and
+the resequencer plus the reads in flight would exceed their entries.
+
+Each read ahead leaves one cell of backlog behind it, which the skid carries, so the output keeps
+sending a cell per cycle. A held entry waits only for the re-pick of its head, a few cycles. The
+depth from 3 to 6 therefore changes size and not throughput, which the testbench shows at depths
+3 and 6.
+
+Stated consequences
+-------------------
+
+Two consequences of the required service are stated here and tested, not designed away.
+
+* Occupancy ranking gives a short queue no bound on its wait while a longer queue of the same port
+  is kept at least as long.
+* Valid and ready carry no per-queue back-pressure. An egress port held stalled fills its 16
+  queues, the first cell for a full queue then waits in each ingress header register, and the other
+  egress port can run dry until the stall ends. Once the stalled port's ready returns, both egress
+  ports resume at full rate.
+
+Model checking
+--------------
+
+The ordering protocol of the egress side is model-checked in Murphi before its RTL is written. It
+covers the pick with its cancel, the joint claim, the read ahead, the resequencer, the skid and the
+stop of picks. The models use two egress ports, two slices and two queues per port, the smallest
+size at which claims collide, and check order, loss, duplication, slice and entry ownership, skid
+bounds and deadlock. ``make model`` runs them outside CI.
+
+The state counts, run times, what the models leave out and the decisions they settle are added
+here when the models have run.
+
+Clocks, resets and test
+-----------------------
+
+All core logic runs on ``clk``, and only the APB bridge runs on ``apb_pclk``. A register access
+crosses by a four-phase request and acknowledge through two-flop synchronizers. Address, write data
+and read data are held stable while the request or the acknowledge is high, and these crossing
+paths are constrained to one core period. A reset of either side leaves no half-done handshake.
+
+* ``rst_n`` and ``apb_presetn`` each reach their domain through a reset synchronizer with
+  asynchronous assert and synchronous release.
+* All units use synchronous resets from the synchronized reset, because ASAP7 scan flip-flops
+  have no reset pin. Data registers need no reset, and control bits do.
+* ``in*_ready``, ``out*_valid`` and ``apb_pready`` are also gated by the asynchronously asserted
+  reset just before their pins. No transfer is taken at the edge where a reset begins.
+* During a core reset the ports take no transfer, buffered cells are discarded, and APB accesses
+  end at once with ``apb_pslverr``. During an APB reset the core keeps moving cells with its present
+  configuration. The interface specification gives each domain's reset at the ports.
+
+Clock gates sit behind ``pbuf_clock_gate`` on the slice input data registers, the resequencer and
+skid entries, the ingress skid entries and the configuration registers. ``scan_en`` drives their
+test enable. Each gate's enable includes the synchronized reset, so gated registers take their
+reset values while the reset is held.
+
+All flip-flops except those of the two reset synchronizers are scanned. Chains 0 to 6 run on
+``clk`` and chain 7 on ``apb_pclk``, so no chain changes clock, and no chain ends on the first stage
+of a synchronizer. In ``scan_mode`` the reset synchronizers are bypassed and the reset pins control
+the resets directly. Flip-flops are swapped to scan flip-flops after floorplanning and stitched by
+location after global placement. By the estimate the seven ``clk`` chains hold about 1,770
+flip-flops each, and chain 7 about 90.
+
+Floorplan
+---------
+
+The outline is a rectangle, east-west 1.5 times north-south, derived below at about 295 x 197 um
+and fixed at RTL freeze from the measured synthesis area.
+
+* The six slices stand in one row across the middle, from y 56 to 140 um. They form three pairs.
+  The west macro of each pair is mirrored, so the pins of both macros face a shared channel of
+  about 20 um. The row takes 260 of the 295 um, and the rest is split between the gaps between
+  pairs and the two ends, which pass the north-south wires other than the buses.
+* The write buses run east in the northern region (57 um) and drop into each channel next to
+  ``wd_in``. The read data leaves ``rd_out`` down the channels into the southern region (56 um) and
+  runs east. The read crossbar is an AND-OR select, so placement can spread its first levels along
+  the row and only two 256-bit buses need to reach the east.
+* The ingress pins, both ingress units and the stamp sit in the north-west. The allocator sits in
+  the middle of the northern region, between the ingress units and the channels that it feeds. The
+  slice input registers sit in the channels next to their macros.
+* The four table macros, both schedulers, the claim unit, the last level of the read crossbar and
+  the resequencers sit in the south-east next to the egress pins.
+* The APB bridge and registers sit in the south next to their pins.
+* Ingress pins are on the west edge, upper half, and egress pins on the east edge, lower half, both
+  on the horizontal layers. APB, clock, reset and scan pins are on the south edge on the vertical
+  layers, with ``clk`` at its middle.
+* Signals use M1 to M7. M8 and M9 carry power only.
+
+The ingress budgets leave about a third of the period inside the block. The input registers and
+the ``in*_ready`` registers are therefore placed at the west pins, and the output registers at the
+east pins.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge and is distributed by a balanced tree across the
+die. The port budgets count from the mean clock arrival at the block's registers, so the tree's
+insertion delay (about 200 to 240 ps by estimate) does not eat into them. What counts is the offset
+of a port register's arrival from the mean, which must stay within 5% of the period (48 ps). The
+port registers sit at opposite edges of the die, so the tree is balanced across the whole die and
+not only within each region.
+
+* Each macro's clock pin is driven one tree level above the leaf of its input registers, about
+  25 ps earlier. The macros need 50 ps of hold on each input (55 ps with the typical-view derate),
+  and a scan flip-flop at FF gives about 40 ps. The early macro clock covers most of the 15 to 27 ps
+  shortfall, and the channels keep room for the hold buffers that remain.
+* The same offset gives the SRAM read path 25 ps more and the slice input register to macro path
+  25 ps less. That path runs from a register next to the macro, so it has room.
+* Clock gates are placed at the leaf level next to their register groups, so gated and ungated
+  registers see the same insertion delay.
+* ``apb_pclk`` has a small separate tree in the south.
+
+Power grid and IR drop
+----------------------
+
+M1 and M2 carry the followpin rails. Sparse M5 and M6 straps join them, and the macros' M4 power
+pins, to an M8 and M9 mesh. M7 holds only the via stacks. The mesh is fed at the chip's bumps,
+which we assume on a 50 um pitch for each rail. Static drop must stay within 2.5% per rail at the
+workload's power, with 9 mW for each slice macro and 2 mW for each table macro. The budget is split
+in the derivation below, and the widths and pitches of the straps are set by the power grid script
+to meet it.
+
+Kit update by ECO
+-----------------
+
+After the frozen design signs off, a kit update arrives. A script in ``eco/`` writes an updated
+copy of the installed kit into the build folder.
+
+* In each Vt it bans the smallest drive of each logic function that also comes larger, and all
+  SLVT flip-flops and latches.
+* It raises wire capacitance by 10% on M1 to M5 and 6% on M6 and M7, in the extraction rules and in
+  the flow's layer RC.
+
+The ECO stage reads the frozen routed database, resizes the banned instances, repairs timing under
+the new RC and reroutes only what changed. The frozen design's RTL and scripts stay as they are. Any
+RTL or test change is a patch in ``eco/`` applied to a copy. Macros, pins and power straps stay
+where they are, which the ECO's sign-off configuration checks with its frozen table and a diff
+against the frozen database. The frozen design keeps the setup margin derived below, mostly on the
+crossbar wires where the added capacitance lands hardest.
+
+Verification
+------------
+
+This specification and a SystemVerilog reference model come before the RTL. The self-checking
+top-level testbench compares each cell that leaves with the model, per queue, and checks that no
+cell is lost or duplicated. Its runs are workload, latency, hot_queue, conflicts, stalls,
+full_buffer, queue_limit, egress_stall, core_reset, apb_reset, registers and same_queue. The
+workload run prints the throughput figure and gives the activity for power. A short test outside
+the sign-off bench repeats the workload at ``RESEQ_DEPTH`` 3 and 6. The design review table names
+the run that covers each finding.
+
+Derivation of sizes and margins
+-------------------------------
+
+Cell estimate
+~~~~~~~~~~~~~
+
+=========================================================== =========== ==================
+unit                                                        flip-flops  cells (estimate)
+=========================================================== =========== ==================
+ingress, two                                                1,580       4,000
+stamp                                                       420         2,500
+allocator with bitmaps                                      1,650       9,000
+slices, six                                                 1,610       5,000
+tables, two                                                 200         1,200
+schedulers and claim                                        630         6,300
+read crossbar                                               540         3,500
+resequencers at depth 4, skids and output registers         5,260       13,000
+APB and registers                                           600         3,000
+total                                                       12,490      47,500
+=========================================================== =========== ==================
+
+* The resequencers dominate. Each port holds ``RESEQ_DEPTH`` plus five skid entries plus the output
+  register, ten cells of about 262 bits at depth 4, which gives about 5,240 flip-flops for both.
+* Buffering brings the total to about 54,000 cells, 12,500 of them scan flip-flops.
+* One step of ``RESEQ_DEPTH`` adds one 262-bit entry per port and its select, about 1,300 cells.
+  Depth 3 gives about 52,700 by this estimate, so no depth in the range reaches 50,000.
+* After the first synthesis we set the depth within 3 to 6 to come nearest 50,000. If the count is
+  still off at the end of the range, the planned size is corrected here. The design is neither
+  padded nor cut.
+
+Outline
+~~~~~~~
+
+* Macros take 6 x 33.25 x 84.0 + 4 x 8.36 x 33.6 = 17,880 um2.
+* Cells take about 9,300 um2, from 12,500 scan flip-flops at 0.38 um2 and 41,500 other cells at
+  0.11 um2.
+* At 47% starting utilization the core is (17,880 + 9,300) / 0.47 = about 58,000 um2.
+* At 1.5 to 1 that is about 295 x 197 um.
+* The row of slices is 6 x 33.25 + 3 x 20 = 260 um long and 84 um tall, which leaves 57 um to the
+  north and 56 um to the south.
+
+The cells alone fill about 23% of the area outside the macros. The low density is deliberate. It
+leaves room for the four 256-bit buses, the hold buffers at the macro inputs and the ECO's
+upsizing.
+
+Channels and buses
+~~~~~~~~~~~~~~~~~~
+
+* A channel serves two macros. Its upper half carries both write lanes (512 wires) down from the
+  northern region, and its lower half carries both macros' read data (512 wires) down to the
+  southern region. Splitting ``wd_in`` and ``rd_out`` between the halves keeps the two groups from
+  sharing tracks.
+* A 20 um channel offers 416 vertical tracks on M5 and 312 on M7, so 512 wires use 70% of them,
+  with M3 left for the cells in the channel.
+* The write lanes (512 wires) running east in the 57 um northern region use about 25% of its M4 and
+  M6 tracks (1,187 and 890). The two read buses use about the same share of the southern region.
+* Each ingress or egress side places 528 signal pins on 98.5 um of edge, a pitch of 187 nm,
+  about one pin per four M4 tracks. The south edge takes 103 pins.
+
+Latency
+~~~~~~~
+
+From the accepting edge, one cycle each goes to the header register, the admission decision, the
+SRAM and descriptor writes, visibility, the pick and table read, the claim, the slice input
+register, the SRAM read, the capture register and the output register. The cell leaves at the next
+edge, 11 edges after it was accepted. The requirement is 13, which leaves room for one read
+crossbar stage.
+
+Port budgets
+~~~~~~~~~~~~
+
+* Ingress inputs have 952 - 620 - 30 = 302 ps for the wire and setup of the input register, so
+  the input registers sit at the pins.
+* ``in*_ready`` has the same 302 ps for clock-to-output and wire, so it comes straight from a
+  register at the pin.
+* Egress ports have 952 - 430 - 30 = 492 ps. ``out*_ready`` feeds only a short path into
+  registers, and ``out*_valid``, ``out*_data``, ``out*_queue`` and ``out*_eop`` come straight from
+  the output register.
+
+IR budget
+~~~~~~~~~
+
+The macros draw 6 x 9 + 4 x 2 = 62 mW. We estimate the standard cells at about 40 mW at the
+workload's activity, of which about half is the clock network and flip-flops of 12,500 registers
+at 1.05 GHz and the rest the logic and the four 256-bit buses. The block then draws about 100 mW,
+about 145 mA per rail at the nominal 0.7 V. These figures are estimates, and the IR check uses the
+workload's activity and the macro figures above.
+
+* Over the block a 50 um bump grid gives about 24 bumps per rail, about 6 mA each.
+* A slice macro draws 12.9 mA from 2,793 um2, about twice the block's mean current density, so the
+  worst drop lies on the row of slices and the straps over the macros are the densest.
+* 2.5% of 0.7 V is 17.5 mV per rail. We split it as follows.
+
+=================================================== ========== ===========
+stretch                                             share      at 0.7 V
+=================================================== ========== ===========
+bump to the worst point of the M8 and M9 mesh       1.0%       7.0 mV
+mesh through M7 via stacks to M5 and M6 straps      0.5%       3.5 mV
+straps to M1 and M2 rails, macro M4 pins and cells  0.75%      5.25 mV
+reserve                                             0.25%      1.75 mV
+total                                               2.5%       17.5 mV
+=================================================== ========== ===========
+
+The block is flat and its mesh is fed at the bumps, so the whole 2.5% belongs to this level. A chip
+grid between the bumps and this mesh would add further drop and must take its share from this
+budget.
+
+ECO margin
+~~~~~~~~~~
+
+* A crossbar path runs about 300 um on M4 to M6, and we estimate that wire load and wire RC make
+  about 40% of its delay. A 10% rise in capacitance then adds about 4% of an 850 ps path, about
+  35 ps.
+* On other paths wire makes about 15% of the delay, and they gain about 13 ps.
+* Replacing SLVT flip-flops by LVT adds about 12 ps of clock-to-output and setup at SS. Replacing
+  the smallest drives by the next size speeds their outputs and loads their drivers more, about
+  even on a path.
+* We therefore keep 50 ps of setup slack (35 + 12 ps, about 5% of the period) on the crossbar
+  paths and 25 ps (13 + 12 ps) elsewhere in the frozen design. These are estimates, and the
+  margin kept is recorded in runs/ at freeze.
+* The upsizing needs about 1% of the core area, which the 47% utilization leaves in place. Hold is
+  checked again at FF after the ECO, because the larger drives shorten some paths by a few ps.
+
+Figures fixed later
+~~~~~~~~~~~~~~~~~~~
+
+======================== ==========================================
+figure                   value
+======================== ==========================================
+cell count               measured at the first synthesis
+``RESEQ_DEPTH``          set at the first synthesis, within 3 to 6
+outline                  fixed at RTL freeze from the synthesis area
+RTL freeze commit        recorded at RTL freeze
+======================== ==========================================
