@@ -217,6 +217,184 @@ module aosta_pbuf #(
   logic [1:0]                ahead_read;
 
   // egress units: tables, schedulers, claim, read crossbar, resequencers
+  logic [1:0]                table_read;
+  logic [1:0]                table_head_odd;
+  logic [1:0]                table_next;
+  logic [1:0][6:0]           read_even_addr;
+  logic [1:0][6:0]           read_odd_addr;
+  desc_t [1:0]               head_desc;
+  desc_t [1:0]               next_desc;
+  logic [1:0]                next_fetched;
+  logic [1:0][1:0]           queued_valid;
+  logic [1:0][1:0][6:0]      queued_word;
+  logic [1:0][1:0]           queued_odd;
+  logic [1:0][1:0]           write_hold;
+  logic [1:0]                next_blocked;
+  logic [1:0][1:0]           written_valid;
+  logic [1:0][1:0][3:0]      written_queue;
+  logic [1:0]                fetch_valid;
+  logic [1:0]                fetch_repeat;
+  logic [1:0][3:0]           fetch_queue;
+  logic [1:0][5:0]           fetch_seq;
+  logic [1:0]                fetch_ahead;
+  logic [1:0]                fetch_next;
+  logic [1:0]                fail_valid;
+  logic [1:0][5:0]           fail_seq;
+  logic [1:0]                fail_ahead;
+  logic [1:0]                fail_next;
+  logic [1:0]                claim_valid;
+  logic [1:0][2:0]           claim_slice;
+  logic [1:0][3:0]           claim_queue;
+  logic [1:0]                claim_eop;
+  logic [1:0]                claim_ahead;
+  logic [1:0]                capture_valid;
+  logic [1:0][CELL_BITS-1:0] capture_data;
+  logic [1:0][3:0]           capture_queue;
+  logic [1:0]                capture_eop;
+  logic [1:0]                capture_ahead;
+  logic [1:0][2:0]           stage_valid;
+  logic [1:0][2:0]           stage_ahead;
+  logic [1:0][3:0]           cells_held;
+  logic [1:0][2:0]           waiting_count;
+
+  for (genvar port = 0; port < 2; port++) begin : g_egress
+    logic [1:0] port_desc_valid;
+
+    assign port_desc_valid[0] = desc_valid[0] & desc_port[0] == 1'(port);
+    assign port_desc_valid[1] = desc_valid[1] & desc_port[1] == 1'(port);
+
+    pbuf_table u_table (
+      .clk            (clk),
+      .rst_n          (core_rst_n),
+      .desc_valid     (port_desc_valid),
+      .desc_queue     (desc_queue),
+      .desc_seq       (desc_seq),
+      .desc           (desc),
+      .table_space    (table_space[port]),
+      .read_valid     (table_read[port]),
+      .read_head_odd  (table_head_odd[port]),
+      .read_next      (table_next[port]),
+      .read_even_addr (read_even_addr[port]),
+      .read_odd_addr  (read_odd_addr[port]),
+      .head_position  (fetch_seq[port][2:0]),
+      .head_desc      (head_desc[port]),
+      .next_desc      (next_desc[port]),
+      .next_fetched   (next_fetched[port]),
+      .queued_valid   (queued_valid[port]),
+      .queued_word    (queued_word[port]),
+      .queued_odd     (queued_odd[port]),
+      .write_hold     (write_hold[port]),
+      .next_blocked   (next_blocked[port]),
+      .written_valid  (written_valid[port]),
+      .written_queue  (written_queue[port])
+    );
+
+    pbuf_sched #(
+      .RESEQ_DEPTH (RESEQ_DEPTH)
+    ) u_sched (
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .out_enable      (out_enable[port]),
+      .written_valid   (written_valid[port]),
+      .written_queue   (written_queue[port]),
+      .read_valid      (table_read[port]),
+      .read_head_odd   (table_head_odd[port]),
+      .read_next       (table_next[port]),
+      .read_even_addr  (read_even_addr[port]),
+      .read_odd_addr   (read_odd_addr[port]),
+      .queued_valid    (queued_valid[port]),
+      .queued_word     (queued_word[port]),
+      .queued_odd      (queued_odd[port]),
+      .write_hold      (write_hold[port]),
+      .next_blocked    (next_blocked[port]),
+      .fetch_valid     (fetch_valid[port]),
+      .fetch_repeat    (fetch_repeat[port]),
+      .fetch_queue     (fetch_queue[port]),
+      .fetch_seq       (fetch_seq[port]),
+      .fetch_ahead     (fetch_ahead[port]),
+      .fetch_next      (fetch_next[port]),
+      .fail_valid      (fail_valid[port]),
+      .fail_queue      (claim_queue[port]),
+      .fail_seq        (fail_seq[port]),
+      .fail_ahead      (fail_ahead[port]),
+      .fail_next       (fail_next[port]),
+      .reads_in_flight ({stage_valid[port], claim_valid[port]}),
+      .cells_held      (cells_held[port])
+    );
+
+    pbuf_reseq #(
+      .RESEQ_DEPTH (RESEQ_DEPTH)
+    ) u_reseq (
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .capture_valid (capture_valid[port]),
+      .capture_data  (capture_data[port]),
+      .capture_queue (capture_queue[port]),
+      .capture_eop   (capture_eop[port]),
+      .capture_ahead (capture_ahead[port]),
+      .out_ready     (port == 0 ? out0_ready : out1_ready),
+      .out_valid_q   (out_valid_q[port]),
+      .out_data_q    (out_data_q[port]),
+      .out_queue_q   (out_queue_q[port]),
+      .out_eop_q     (out_eop_q[port]),
+      .cells_held    (cells_held[port]),
+      .waiting_count (waiting_count[port])
+    );
+
+    // the claim register holds the queue of every read, failure and departure
+    assign depart_queue[port] = claim_queue[port];
+    assign ahead_read[port]   = claim_valid[port] & claim_ahead[port];
+  end
+
+  pbuf_claim #(
+    .RESEQ_DEPTH (RESEQ_DEPTH)
+  ) u_claim (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .fetch_valid     (fetch_valid),
+    .fetch_repeat    (fetch_repeat),
+    .fetch_queue     (fetch_queue),
+    .fetch_seq       (fetch_seq),
+    .fetch_ahead     (fetch_ahead),
+    .fetch_next      (fetch_next),
+    .head_desc       (head_desc),
+    .next_desc       (next_desc),
+    .next_fetched    (next_fetched),
+    .waiting_count   (waiting_count),
+    .ahead_in_flight (stage_ahead),
+    .read_valid      (read_valid),
+    .read_addr       (read_addr),
+    .claim_valid     (claim_valid),
+    .claim_slice     (claim_slice),
+    .claim_queue     (claim_queue),
+    .claim_eop       (claim_eop),
+    .claim_ahead     (claim_ahead),
+    .fail_valid      (fail_valid),
+    .fail_seq        (fail_seq),
+    .fail_ahead      (fail_ahead),
+    .fail_next       (fail_next),
+    .depart_valid    (depart_valid),
+    .depart_count    (depart_count)
+  );
+
+  pbuf_rdxbar u_rdxbar (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .claim_valid   (claim_valid),
+    .claim_slice   (claim_slice),
+    .claim_queue   (claim_queue),
+    .claim_eop     (claim_eop),
+    .claim_ahead   (claim_ahead),
+    .slice_rdata   (slice_rdata),
+    .capture_valid (capture_valid),
+    .capture_data  (capture_data),
+    .capture_queue (capture_queue),
+    .capture_eop   (capture_eop),
+    .capture_ahead (capture_ahead),
+    .stage_valid   (stage_valid),
+    .stage_ahead   (stage_ahead)
+  );
 
   assign out0_valid = out_valid_q[0] & core_rst_n;
   assign out0_data  = out_data_q[0];
