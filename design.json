@@ -22,28 +22,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.952, "target_ns": 0.952},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "aosta_pbuf_tb",
-    "files": ["tb/aosta_pbuf_tb.sv"],
+    "files": [
+      "tb/pbuf_ref.sv",
+      "tb/pbuf_apb_master.sv",
+      "tb/aosta_pbuf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload", "+test=latency", "+test=hot_queue", "+test=conflicts",
-      "+test=stalls", "+test=full_buffer", "+test=queue_limit", "+test=egress_stall",
-      "+test=core_reset", "+test=apb_reset", "+test=registers", "+test=same_queue"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=hot_queue",
+      "+test=conflicts",
+      "+test=stalls",
+      "+test=full_buffer",
+      "+test=queue_limit",
+      "+test=egress_stall",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=same_queue"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/pbuf_ref.sv",
-  "macros": ["fakeram7_256x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_port_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1638 @@
+// Self-checking top-level testbench of the shared cell buffer.
+module aosta_pbuf_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CTRL       = 12'h004;
+  localparam logic [11:0] REG_SCRATCH    = 12'h008;
+  localparam logic [11:0] REG_IN0_CELLS  = 12'h010;
+  localparam logic [11:0] REG_IN1_CELLS  = 12'h014;
+  localparam logic [11:0] REG_OUT0_CELLS = 12'h018;
+  localparam logic [11:0] REG_OUT1_CELLS = 12'h01C;
+  localparam logic [11:0] REG_OUT0_AHEAD = 12'h020;
+  localparam logic [11:0] REG_OUT1_AHEAD = 12'h024;
+  localparam logic [11:0] REG_SLICE_OCC  = 12'h040;
+  localparam logic [11:0] REG_QUEUE_FILL = 12'h080;
+  localparam logic [31:0] ID_VALUE       = 32'h5042_5546;
+  localparam logic [31:0] CTRL_RESET     = 32'h0000_000F;
+
+  // LIMITS
+  localparam int    SLICE_CELLS      = 256;
+  localparam int    BUFFER_CELLS     = 1536;
+  localparam int    QUEUE_CELLS      = 64;
+  localparam int    LATENCY_LIMIT    = 13;
+  localparam real   THROUGHPUT_GOAL  = 99.0;
+  localparam int    HELD_OUTSIDE_MAX = 24;     // cells of one port out of the slices: skid, resequencer, reads
+  localparam int    RESEQ_MAX        = 6;      // top of the resequencer depth range
+  localparam int    MAX_ERRORS       = 20;
+  localparam real   APB_PERIOD_NS    = 10.0;
+  localparam real   APB_PHASE_NS     = 3.7;    // keeps the two clocks' edges apart at the start
+
+  // queue choice of the generators
+  localparam int PICK_ANY    = 0;
+  localparam int PICK_FIXED  = 1;
+  localparam int PICK_EGRESS = 2;
+  localparam int PICK_STRIDE = 3;
+  localparam int PICK_SET    = 4;
+
+  // egress ready patterns
+  localparam int READY_HIGH   = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_BURSTS = 3;
+
+  // RUN SETTINGS
+  real     period_ns;
+  string   test_name;
+  int      seed;
+  realtime half_period;
+  realtime apb_half_period;
+  realtime start_time;
+  longint  cycle;
+  longint  watchdog_cycles;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic apb_pclk;
+  logic rst_n;
+  logic apb_presetn;
+
+  // PORTS
+  logic [1:0]   in_valid;
+  logic [1:0]   in_ready;
+  logic [255:0] in_data [2];
+  logic [4:0]   in_queue [2];
+  logic [1:0]   in_eop;
+
+  logic [1:0]   out_valid;
+  logic [1:0]   out_ready;
+  logic [255:0] out_data [2];
+  logic [4:0]   out_queue [2];
+  logic [1:0]   out_eop;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic [7:0]   scan_out;
+
+  // DESIGN
+  aosta_pbuf dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .in0_valid   (in_valid[0]),
+    .in0_ready   (in_ready[0]),
+    .in0_data    (in_data[0]),
+    .in0_queue   (in_queue[0]),
+    .in0_eop     (in_eop[0]),
+    .in1_valid   (in_valid[1]),
+    .in1_ready   (in_ready[1]),
+    .in1_data    (in_data[1]),
+    .in1_queue   (in_queue[1]),
+    .in1_eop     (in_eop[1]),
+    .out0_valid  (out_valid[0]),
+    .out0_ready  (out_ready[0]),
+    .out0_data   (out_data[0]),
+    .out0_queue  (out_queue[0]),
+    .out0_eop    (out_eop[0]),
+    .out1_valid  (out_valid[1]),
+    .out1_ready  (out_ready[1]),
+    .out1_data   (out_data[1]),
+    .out1_queue  (out_queue[1]),
+    .out1_eop    (out_eop[1]),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     (8'h00),
+    .scan_out    (scan_out)
+  );
+
+  pbuf_ref ref_model ();
+
+  pbuf_apb_master apb (
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // ERRORS AND VERDICT
+  int    errors;
+  string first_error;
+
+  function automatic void fail(string why);
+    errors++;
+    if (errors == 1) begin
+      first_error = why;
+    end
+    if (errors <= MAX_ERRORS) begin
+      $display("ERROR cycle %0d: %s", cycle, why);
+    end
+    if (errors == MAX_ERRORS) begin
+      end_run();
+    end
+  endfunction
+
+  function automatic void end_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s (%0d errors, test %s)", first_error, errors, test_name);
+    end
+    $finish;
+  endfunction
+
+  // RANDOM NUMBERS
+  // Own generator, so that a run repeats exactly whatever the simulator seeds.
+  logic [63:0] random_state [2];
+
+  function automatic logic [31:0] random32(int stream);
+    logic [63:0] x;
+    x = random_state[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 7);
+    x = x ^ (x << 17);
+    random_state[stream] = x;
+    return x[31:0] ^ x[63:32];
+  endfunction
+
+  function automatic int below(int stream, int limit);
+    return int'(random32(stream) % limit);
+  endfunction
+
+  function automatic bit chance(int stream, int permille);
+    return below(stream, 1000) < permille;
+  endfunction
+
+  // STIMULUS SETTINGS
+  typedef struct {
+    logic [4:0] queue;
+    logic       eop;
+  } request_t;
+
+  bit       gen_on [2];
+  int       gen_permille [2];
+  int       gen_pick [2];
+  int       gen_queue [2];
+  int       gen_step [2];
+  int       gen_set [2][$];
+  int       eop_permille;
+  int       withdraw_permille;
+  request_t requests [2][$];
+  int       ready_mode [2];
+  int       ready_permille [2];
+  int       burst_high [2][2];      // shortest and longest run of ready high
+  int       burst_low [2][2];
+  int       burst_left [2];
+  logic [31:0] next_serial;
+
+  // OBSERVATIONS
+  bit     armed;
+  bit     apb_armed;
+  bit     in_requested [2];
+  longint in_count [2];             // mirrors of the cell counters since their last reset or clear
+  longint out_count [2];
+  longint accepted_total [2];
+  longint delivered_total [2];
+  longint last_accept_cycle [2];
+  longint last_delivery_cycle [2];
+  bit     window_on;
+  longint window_count [2];
+  bit     accept_log_on;
+  longint accept_log [2];
+  longint same_edge_pairs;
+  bit     latency_on;
+  int     latency_log [$];
+  int     latency_seq_log [$];
+  bit     rank_check_on;
+  int     rank_long_queue;
+  int     rank_short_queue;
+  int     rank_margin;
+  bit     hold_valid [2];
+  logic [255:0] hold_data [2];
+  logic [4:0]   hold_queue [2];
+  logic         hold_eop [2];
+
+  // CLOCKS
+  task automatic start_clocks();
+    clk = 1'b0;
+    apb_pclk = 1'b0;
+    half_period = period_ns * 1.0ns / 2.0;
+    apb_half_period = APB_PERIOD_NS * 1.0ns / 2.0;
+
+    // a coarse time precision would round the half period away
+    start_time = $realtime;
+    #(half_period);
+    if ($realtime - start_time < 0.99 * half_period || $realtime - start_time > 1.01 * half_period
+        || half_period <= 0.0) begin
+      $display("BENCH FAIL clock period %0.3f ns cannot be kept at this time precision", period_ns);
+      $finish;
+    end
+    fork
+      forever begin
+        #(half_period) clk = ~clk;
+      end
+      begin
+        #(APB_PHASE_NS * 1.0ns);
+        forever begin
+          #(apb_half_period) apb_pclk = ~apb_pclk;
+        end
+      end
+    join_none
+  endtask
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      end_run();
+    end
+  end
+
+  // CORE RESET
+  // The buffer discards its cells and its counters restart, so the model does the same.
+  always @(negedge rst_n) begin
+    ref_model.clear();
+    for (int p = 0; p < 2; p++) begin
+      in_count[p] = 0;
+      out_count[p] = 0;
+      hold_valid[p] = 1'b0;
+    end
+  end
+
+  // EDGE WORK
+  always @(posedge clk) begin
+    cycle++;
+
+    // outputs known after reset
+    if (armed) begin
+      if ($isunknown(in_ready) || $isunknown(out_valid)) begin
+        fail($sformatf("unknown handshake output: in_ready %b out_valid %b", in_ready, out_valid));
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (out_valid[p] === 1'b1 && $isunknown({out_data[p], out_queue[p], out_eop[p]})) begin
+          fail($sformatf("egress %0d: unknown data, queue or eop while valid", p));
+        end
+      end
+    end
+
+    // no port moves a cell during a core reset
+    if (armed && rst_n !== 1'b1) begin
+      if (in_ready !== 2'b00) begin
+        fail($sformatf("in_ready %b during core reset", in_ready));
+      end
+      if (out_valid !== 2'b00) begin
+        fail($sformatf("out_valid %b during core reset", out_valid));
+      end
+    end
+
+    // ingress handshakes
+    for (int p = 0; p < 2; p++) begin
+      if (in_valid[p] && in_ready[p] === 1'b1) begin
+        ref_model.accept(p, in_queue[p], in_data[p], in_eop[p], cycle);
+        in_count[p]++;
+        accepted_total[p]++;
+        last_accept_cycle[p] = cycle;
+        if (accept_log_on) begin
+          accept_log[p]++;
+        end
+      end
+    end
+    if (in_valid == 2'b11 && in_ready === 2'b11 && in_queue[0] == in_queue[1]) begin
+      same_edge_pairs++;
+    end
+
+    // egress handshakes and stability
+    for (int p = 0; p < 2; p++) begin
+      if (hold_valid[p] && rst_n === 1'b1) begin
+        if (out_valid[p] !== 1'b1) begin
+          fail($sformatf("egress %0d: out_valid fell before the cell was taken (queue %0d serial %0d)", p,
+                         hold_queue[p], hold_data[p][31:0]));
+        end else if (out_data[p] !== hold_data[p] || out_queue[p] !== hold_queue[p] || out_eop[p] !== hold_eop[p]) begin
+          fail($sformatf("egress %0d: cell changed while waiting for ready (serial %0d became %0d)", p,
+                         hold_data[p][31:0], out_data[p][31:0]));
+        end
+      end
+      hold_valid[p] = rst_n === 1'b1 && out_valid[p] === 1'b1 && !out_ready[p];
+      hold_data[p]  = out_data[p];
+      hold_queue[p] = out_queue[p];
+      hold_eop[p]   = out_eop[p];
+
+      if (out_valid[p] === 1'b1 && out_ready[p]) begin
+        string why;
+        int    latency;
+        int    seq;
+        if (rank_check_on && p == rank_long_queue / 16 && int'(out_queue[p]) == rank_short_queue
+            && ref_model.held[rank_long_queue] > ref_model.held[rank_short_queue] + rank_margin) begin
+          fail($sformatf("queue %0d served while queue %0d holds %0d cells against its %0d", rank_short_queue,
+                         rank_long_queue, ref_model.held[rank_long_queue], ref_model.held[rank_short_queue]));
+        end
+        why = ref_model.deliver(p, out_queue[p], out_data[p], out_eop[p], cycle, latency, seq);
+        if (why != "") begin
+          fail($sformatf("egress %0d: %s", p, why));
+        end
+        out_count[p]++;
+        delivered_total[p]++;
+        last_delivery_cycle[p] = cycle;
+        if (window_on) begin
+          window_count[p]++;
+        end
+        if (latency_on) begin
+          latency_log.push_back(latency);
+          latency_seq_log.push_back(seq);
+        end
+      end
+    end
+
+    // next ingress offers: a generated cell may be withdrawn before it is taken, a requested one never
+    for (int p = 0; p < 2; p++) begin
+      if (in_valid[p] && in_ready[p] !== 1'b1 && !in_requested[p] && chance(0, withdraw_permille)) begin
+        in_valid[p] <= 1'b0;
+      end else if (!in_valid[p] || in_ready[p] === 1'b1) begin
+        request_t request;
+        bit       offer;
+        offer = 1'b0;
+        in_requested[p] = 1'b0;
+        if (requests[p].size() > 0) begin
+          request = requests[p].pop_front();
+          in_requested[p] = 1'b1;
+          offer = 1'b1;
+        end else if (gen_on[p] && chance(0, gen_permille[p])) begin
+          request.queue = pick_queue(p);
+          request.eop = chance(0, eop_permille);
+          offer = 1'b1;
+        end
+        if (offer) begin
+          logic [255:0] data;
+          for (int w = 1; w < 8; w++) begin
+            data[32*w +: 32] = random32(0);
+          end
+          data[31:0] = next_serial;
+          next_serial++;
+          in_valid[p] <= 1'b1;
+          in_data[p]  <= data;
+          in_queue[p] <= request.queue;
+          in_eop[p]   <= request.eop;
+        end else begin
+          in_valid[p] <= 1'b0;
+        end
+      end
+    end
+
+    // next egress ready
+    for (int p = 0; p < 2; p++) begin
+      case (ready_mode[p])
+        READY_HIGH:   out_ready[p] <= 1'b1;
+        READY_LOW:    out_ready[p] <= 1'b0;
+        READY_RANDOM: out_ready[p] <= chance(0, ready_permille[p]);
+        default: begin
+          if (burst_left[p] <= 0) begin
+            if (out_ready[p]) begin
+              out_ready[p] <= 1'b0;
+              burst_left[p] = burst_low[p][0] + below(0, burst_low[p][1] - burst_low[p][0] + 1) - 1;
+            end else begin
+              out_ready[p] <= 1'b1;
+              burst_left[p] = burst_high[p][0] + below(0, burst_high[p][1] - burst_high[p][0] + 1) - 1;
+            end
+          end else begin
+            burst_left[p]--;
+          end
+        end
+      endcase
+    end
+  end
+
+  function automatic logic [4:0] pick_queue(int p);
+    int q;
+    case (gen_pick[p])
+      PICK_FIXED:  q = gen_queue[p];
+      PICK_EGRESS: q = gen_queue[p] * 16 + below(0, 16);
+      PICK_STRIDE: begin
+        q = gen_queue[p];
+        gen_queue[p] = (gen_queue[p] + gen_step[p]) % 32;
+      end
+      PICK_SET:    q = gen_set[p][below(0, gen_set[p].size())];
+      default:     q = below(0, 32);
+    endcase
+    return 5'(q);
+  endfunction
+
+  // APB MONITOR
+  always @(posedge apb_pclk) begin
+    if (apb_armed) begin
+      if ($isunknown(apb_pready)) begin
+        fail("unknown apb_pready");
+      end
+      if (apb_presetn !== 1'b1 && apb_pready !== 1'b0) begin
+        fail("apb_pready high during APB reset");
+      end
+      if (apb_psel && apb_penable && apb_pready === 1'b1 && $isunknown({apb_prdata, apb_pslverr})) begin
+        fail("unknown apb_prdata or apb_pslverr at the end of a transfer");
+      end
+      if (apb_pready === 1'b1 && !(apb_psel && apb_penable)) begin
+        fail($sformatf("apb_pready high outside an access phase (psel %b penable %b)", apb_psel, apb_penable));
+      end
+    end
+  end
+
+  // TEST STEPS
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic apb_cycles(int count);
+    repeat (count) @(negedge apb_pclk);
+  endtask
+
+  task automatic reg_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
+                            output logic error);
+    apb.transfer(write, addr, wdata);
+    if (apb.timed_out) begin
+      fail($sformatf("APB %s of 0x%03h never ended", write ? "write" : "read", addr));
+    end
+    rdata = apb.last_rdata;
+    error = apb.last_error;
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] value);
+    logic error;
+    reg_access(1'b0, addr, 32'h0, value, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("read of 0x%03h ended with pslverr", addr));
+    end
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] value);
+    logic [31:0] unused;
+    logic        error;
+    reg_access(1'b1, addr, value, unused, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("write of 0x%03h ended with pslverr", addr));
+    end
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, string name);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected) begin
+      fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, addr, value, expected));
+    end
+  endtask
+
+  task automatic reg_expect_error(bit write, logic [11:0] addr, string name);
+    logic [31:0] value;
+    logic        error;
+    reg_access(write, addr, 32'hFFFF_FFFF, value, error);
+    if (error !== 1'b1) begin
+      fail($sformatf("%s of %s (0x%03h) ended without pslverr", write ? "write" : "read", name, addr));
+    end
+    if (!write && value !== 32'h0) begin
+      fail($sformatf("read of %s (0x%03h) returned 0x%08h with pslverr, expected 0", name, addr, value));
+    end
+  endtask
+
+  task automatic stop_traffic();
+    gen_on[0] = 1'b0;
+    gen_on[1] = 1'b0;
+  endtask
+
+  task automatic all_ready(int mode);
+    ready_mode[0] = mode;
+    ready_mode[1] = mode;
+  endtask
+
+  task automatic generate_on(int p, int permille, int pick, int queue);
+    gen_pick[p] = pick;
+    gen_queue[p] = queue;
+    gen_permille[p] = permille;
+    gen_on[p] = 1'b1;
+  endtask
+
+  task automatic set_bursts(int p, int high_min, int high_max, int low_min, int low_max);
+    burst_high[p][0] = high_min;
+    burst_high[p][1] = high_max;
+    burst_low[p][0] = low_min;
+    burst_low[p][1] = low_max;
+    burst_left[p] = 0;
+    ready_mode[p] = READY_BURSTS;
+  endtask
+
+  // Waits until every offered and accepted cell has left, with ready high on both ports.
+  task automatic drain(int limit, string where);
+    int waited;
+    stop_traffic();
+    all_ready(READY_HIGH);
+    waited = 0;
+    while ((ref_model.total > 0 || in_valid != 2'b00 || requests[0].size() > 0 || requests[1].size() > 0)
+           && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: %0d cells not delivered after %0d cycles%s", where, ref_model.total, limit,
+                     ref_model.oldest()));
+    end
+    cycles(40);
+  endtask
+
+  task automatic send(int p, int queue, bit eop);
+    request_t request;
+    request.queue = 5'(queue);
+    request.eop = eop;
+    requests[p].push_back(request);
+  endtask
+
+  // Sends one cell and waits until the buffer has placed it.
+  task automatic send_one(int p, int queue);
+    longint earlier;
+    int     waited;
+    earlier = accepted_total[p];
+    send(p, queue, chance(1, eop_permille));
+    waited = 0;
+    while (accepted_total[p] == earlier && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail($sformatf("ingress %0d did not take a single cell for queue %0d", p, queue));
+    end
+    cycles(8);
+  endtask
+
+  task automatic wait_blocked(int quiet, int limit, string where);
+    int still;
+    int waited;
+    still = 0;
+    waited = 0;
+    while (still < quiet && waited < limit) begin
+      cycles(1);
+      waited++;
+      still = (in_ready === 2'b00) ? still + 1 : 0;
+    end
+    if (still < quiet) begin
+      fail($sformatf("%s: ingress still taking cells after %0d cycles", where, limit));
+    end
+  endtask
+
+  // Reads the cell counters after traffic has stopped and compares them with the pins.
+  task automatic check_counters(string where);
+    logic [31:0] value;
+    logic [11:0] address [4];
+    longint      expected [4];
+    address = '{REG_IN0_CELLS, REG_IN1_CELLS, REG_OUT0_CELLS, REG_OUT1_CELLS};
+    expected = '{in_count[0], in_count[1], out_count[0], out_count[1]};
+    for (int i = 0; i < 4; i++) begin
+      reg_read(address[i], value);
+      if (value !== 32'(expected[i])) begin
+        fail($sformatf("%s: cell counter 0x%03h reads %0d, the pins saw %0d", where, address[i], value, expected[i]));
+      end
+    end
+  endtask
+
+  task automatic check_empty(string where);
+    for (int s = 0; s < 6; s++) begin
+      reg_expect(REG_SLICE_OCC + 12'(4 * s), 32'h0, $sformatf("%s: SLICE_OCC[%0d] after drain", where, s));
+    end
+  endtask
+
+  task automatic check_fill_empty(string where);
+    for (int q = 0; q < 32; q++) begin
+      reg_expect(REG_QUEUE_FILL + 12'(4 * q), 32'h0, $sformatf("%s: QUEUE_FILL[%0d] after drain", where, q));
+    end
+  endtask
+
+  task automatic clear_counters();
+    reg_write(REG_IN0_CELLS, 32'h0);
+    reg_write(REG_IN1_CELLS, 32'h0);
+    reg_write(REG_OUT0_CELLS, 32'h0);
+    reg_write(REG_OUT1_CELLS, 32'h0);
+    reg_write(REG_OUT0_AHEAD, 32'h0);
+    reg_write(REG_OUT1_AHEAD, 32'h0);
+    in_count = '{0, 0};
+    out_count = '{0, 0};
+  endtask
+
+  task automatic measure_window(int length, output longint counts [2]);
+    window_count = '{0, 0};
+    window_on = 1'b1;
+    cycles(length);
+    window_on = 1'b0;
+    counts = window_count;
+  endtask
+
+  function automatic real percent(longint count, int length);
+    return 100.0 * real'(count) / real'(length);
+  endfunction
+
+  // START
+  // Both resets fall after time 0, so that flip-flops with an asynchronous reset see an edge even from
+  // a random start. The APB side is judged only once its own clock has run in reset.
+  task automatic power_up();
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    fork
+      begin
+        repeat (3) @(posedge apb_pclk);
+        apb_armed = 1'b1;
+      end
+    join_none
+    repeat (3) @(posedge clk);
+    armed = 1'b1;
+    #(61.3ns);
+    apb_presetn = 1'b1;
+    cycles(7);
+    #(0.4 * half_period);
+    rst_n = 1'b1;
+    wait_ready_after_reset("power-up");
+
+    // the APB bridge sees the core leave reset through its own synchronizer
+    apb_cycles(4);
+  endtask
+
+  task automatic wait_ready_after_reset(string where);
+    int waited;
+    waited = 0;
+    while (in_ready !== 2'b11 && waited < 40) begin
+      cycles(1);
+      waited++;
+    end
+    if (in_ready !== 2'b11) begin
+      fail($sformatf("%s: in_ready %b 40 cycles after reset", where, in_ready));
+    end
+  endtask
+
+  // TESTS
+
+  // Both ingress ports full over all 32 queues, after the buffer has filled.
+  task automatic test_workload();
+    longint counts [2];
+    real    throughput [2];
+    real    figure;
+    realtime window_start;
+    logic [31:0] ahead;
+    int     waited;
+    localparam int WINDOW = 4000;
+
+    eop_permille = 250;
+    all_ready(READY_LOW);
+    generate_on(0, 1000, PICK_ANY, 0);
+    generate_on(1, 1000, PICK_ANY, 0);
+    waited = 0;
+    while (ref_model.total < 1024 && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    if (ref_model.total < 1024) begin
+      fail($sformatf("workload: buffer holds %0d cells after %0d stalled cycles", ref_model.total, waited));
+    end
+
+    all_ready(READY_HIGH);
+    cycles(100);
+    window_start = $realtime;
+    measure_window(WINDOW, counts);
+    throughput[0] = percent(counts[0], WINDOW);
+    throughput[1] = percent(counts[1], WINDOW);
+    figure = throughput[0] < throughput[1] ? throughput[0] : throughput[1];
+    $display("workload: egress 0 %0.2f%%, egress 1 %0.2f%% over %0d cycles from %0.1f ns, %0d cells held at the end",
+             throughput[0], throughput[1], WINDOW, window_start / 1.0ns, ref_model.total);
+    $display("FIGURE port_throughput_pct %0.2f", figure);
+    $display("FIGURE window_start_ns %0.1f", window_start / 1.0ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime / 1.0ns);
+    if (figure < THROUGHPUT_GOAL) begin
+      fail($sformatf("workload: egress throughput %0.2f%% below %0.1f%%", figure, THROUGHPUT_GOAL));
+    end
+
+    drain(4000, "workload");
+    check_counters("workload");
+    for (int p = 0; p < 2; p++) begin
+      reg_read(p == 0 ? REG_OUT0_AHEAD : REG_OUT1_AHEAD, ahead);
+      $display("workload: egress %0d read %0d cells ahead of their head", p, ahead);
+      if (ahead == 0 || longint'(ahead) > out_count[p]) begin
+        fail($sformatf("workload: OUT%0d_AHEAD %0d with %0d cells delivered", p, ahead, out_count[p]));
+      end
+    end
+    check_empty("workload");
+  endtask
+
+  // Single cells into empty queues, then short bursts into an empty queue.
+  task automatic test_latency();
+    int worst;
+    int burst_sizes [4] = '{2, 3, 4, 8};
+
+    eop_permille = 500;
+    all_ready(READY_HIGH);
+    latency_on = 1'b1;
+    worst = 0;
+    for (int i = 0; i < 48; i++) begin
+      int q;
+      q = below(1, 32);
+      latency_log.delete();
+      latency_seq_log.delete();
+      send(i % 2, q, chance(1, 500));
+      drain(100, $sformatf("latency cell %0d", i));
+      if (latency_log.size() != 1) begin
+        fail($sformatf("latency: cell %0d into queue %0d gave %0d deliveries", i, q, latency_log.size()));
+      end else begin
+        worst = latency_log[0] > worst ? latency_log[0] : worst;
+        if (latency_log[0] > LATENCY_LIMIT) begin
+          fail($sformatf("latency: queue %0d seq %0d took %0d cycles", q, latency_seq_log[0], latency_log[0]));
+        end
+      end
+      cycles(below(1, 10));
+    end
+
+    // back-to-back cells: a descriptor word is read while a later lane of it is written
+    for (int b = 0; b < 8; b++) begin
+      int q;
+      int size;
+      size = burst_sizes[b % 4];
+      q = below(1, 32);
+      latency_log.delete();
+      latency_seq_log.delete();
+      for (int k = 0; k < size; k++) begin
+        send(b % 2, q, k == size - 1);
+      end
+      drain(200, $sformatf("latency burst %0d", b));
+      if (latency_log.size() != size) begin
+        fail($sformatf("latency: burst of %0d into queue %0d gave %0d deliveries", size, q, latency_log.size()));
+      end else begin
+        worst = latency_log[0] > worst ? latency_log[0] : worst;
+        foreach (latency_log[k]) begin
+          if (latency_log[k] > LATENCY_LIMIT) begin
+            fail($sformatf("latency: burst into queue %0d, seq %0d took %0d cycles", q, latency_seq_log[k],
+                           latency_log[k]));
+          end
+        end
+      end
+      cycles(5);
+    end
+    latency_on = 1'b0;
+
+    $display("FIGURE empty_queue_latency_cycles %0d", worst);
+    check_counters("latency");
+  endtask
+
+  // One queue per port at one cell per cycle.
+  task automatic test_hot_queue();
+    longint counts [2];
+    localparam int WINDOW = 1000;
+
+    eop_permille = 100;
+    all_ready(READY_HIGH);
+
+    // a lone queue
+    generate_on(0, 1000, PICK_FIXED, 6);
+    cycles(300);
+    measure_window(WINDOW, counts);
+    $display("hot_queue: lone queue 6 delivered %0d cells in %0d cycles", counts[0], WINDOW);
+    if (counts[0] != longint'(WINDOW)) begin
+      fail($sformatf("hot_queue: lone queue 6 delivered %0d cells in %0d cycles", counts[0], WINDOW));
+    end
+    drain(500, "hot_queue lone");
+
+    // one queue on each port, fed across
+    generate_on(0, 1000, PICK_FIXED, 16 + 9);
+    generate_on(1, 1000, PICK_FIXED, 2);
+    cycles(300);
+    measure_window(WINDOW, counts);
+    $display("hot_queue: queue 25 %0d, queue 2 %0d cells in %0d cycles", counts[1], counts[0], WINDOW);
+    for (int p = 0; p < 2; p++) begin
+      if (percent(counts[p], WINDOW) < THROUGHPUT_GOAL) begin
+        fail($sformatf("hot_queue: egress %0d delivered %0d cells in %0d cycles", p, counts[p], WINDOW));
+      end
+    end
+    drain(500, "hot_queue pair");
+    check_counters("hot_queue");
+    check_empty("hot_queue");
+  endtask
+
+  // SLICE STEERING
+  // With both egress ports stalled and their skids full, no read happens, so a single cell goes to a
+  // least-occupied slice. The bench follows the slice counts over APB to place chosen cells.
+  int occupancy [6];
+  int last_slice;
+  int filler_count [32];
+  int filler_next;
+  int skid_cells [2];
+
+  task automatic read_occupancy();
+    logic [31:0] value;
+    for (int s = 0; s < 6; s++) begin
+      reg_read(REG_SLICE_OCC + 12'(4 * s), value);
+      occupancy[s] = int'(value);
+    end
+  endtask
+
+  // Returns the slice that took the last single cell.
+  task automatic find_slice(output int slice);
+    logic [31:0] value;
+    int          least;
+    least = occupancy[0];
+    for (int s = 1; s < 6; s++) begin
+      least = occupancy[s] < least ? occupancy[s] : least;
+    end
+    slice = -1;
+    for (int s = 0; s < 6 && slice < 0; s++) begin
+      if (occupancy[s] == least) begin
+        reg_read(REG_SLICE_OCC + 12'(4 * s), value);
+        if (int'(value) == least + 1) begin
+          slice = s;
+          last_slice = s;
+          occupancy[s]++;
+        end else if (int'(value) != least) begin
+          fail($sformatf("conflicts: SLICE_OCC[%0d] moved from %0d to %0d on a single cell", s, least, value));
+        end
+      end
+    end
+    if (slice < 0) begin
+      int earlier [6];
+      earlier = occupancy;
+      read_occupancy();
+      fail($sformatf("conflicts: a single cell went to a slice that was not least occupied (%p became %p)", earlier,
+                     occupancy));
+      for (int s = 0; s < 6; s++) begin
+        slice = occupancy[s] != earlier[s] ? s : slice;
+      end
+      last_slice = slice;
+    end
+  endtask
+
+  task automatic send_filler();
+    int q;
+    int slice;
+    q = filler_next;
+    filler_next = (filler_next + 1) % 32;
+    while (q == 2 || q == 18 || q == 15 || q == 31) begin
+      q = filler_next;
+      filler_next = (filler_next + 1) % 32;
+    end
+    filler_count[q]++;
+    send_one(q / 16, q);
+    find_slice(slice);
+  endtask
+
+  // Places a cell in the target slice, or away from it, sending fillers until the slice counts allow it.
+  // Away from it needs the target above the least count, or the target as the last choice with others tied,
+  // since the tie-break pointer moves past its last choice.
+  task automatic place(int p, int queue, bit in_target, inout int target);
+    int slice;
+    int tries;
+    tries = 0;
+    forever begin
+      int least;
+      int lowest_count;
+      int lowest;
+      least = occupancy[0];
+      for (int s = 1; s < 6; s++) begin
+        least = occupancy[s] < least ? occupancy[s] : least;
+      end
+      lowest_count = 0;
+      lowest = -1;
+      for (int s = 0; s < 6; s++) begin
+        if (occupancy[s] == least) begin
+          lowest_count++;
+          lowest = s;
+        end
+      end
+      if (in_target && lowest_count == 1 && (target < 0 || lowest == target)) begin
+        target = lowest;
+        break;
+      end
+      if (!in_target && target >= 0 && (occupancy[target] != least || (last_slice == target && lowest_count > 1))) begin
+        break;
+      end
+      tries++;
+      if (tries > 40) begin
+        fail($sformatf("conflicts: could not steer a cell of queue %0d %s slice %0d (%p)", queue,
+                       in_target ? "into" : "away from", target, occupancy));
+        break;
+      end
+      send_filler();
+    end
+    send_one(p, queue);
+    find_slice(slice);
+    if (in_target && slice != target) begin
+      fail($sformatf("conflicts: cell of queue %0d went to slice %0d, the only least occupied was %0d", queue, slice,
+                     target));
+    end
+    if (!in_target && slice == target) begin
+      fail($sformatf("conflicts: cell of queue %0d went to slice %0d, the last choice or not least occupied", queue,
+                     slice));
+    end
+  endtask
+
+  // Fills each stalled port's skid with cells of its own queue, so that later cells stay in the slices.
+  task automatic fill_skids();
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < skid_cells[p]; k++) begin
+        send(p, p * 16 + 15, 1'b0);
+      end
+      cycles(skid_cells[p] + 40);
+    end
+    read_occupancy();
+    if (occupancy.sum() != 0) begin
+      fail($sformatf("conflicts: slices hold %p after the skids took their calibrated cells", occupancy));
+    end
+  endtask
+
+  task automatic conflict_case(string name, bit a_in_target [2], bit b_in_target [2], int order [4],
+                               int expected_ahead [2]);
+    int          target;
+    int          longest;
+    logic [31:0] ahead [2];
+    int          count_a;
+    int          count_b;
+
+    all_ready(READY_LOW);
+    clear_counters();
+    fill_skids();
+    filler_count = '{default: 0};
+    target = -1;
+
+    // order lists the cells a0, a1, b0, b1 as 0..3
+    for (int i = 0; i < 4; i++) begin
+      int which;
+      which = order[i];
+      if (which < 2) begin
+        place(0, 2, a_in_target[which], target);
+      end else begin
+        place(1, 18, b_in_target[which - 2], target);
+      end
+    end
+
+    // both target queues must outrank every filler queue
+    longest = 0;
+    foreach (filler_count[q]) begin
+      longest = filler_count[q] > longest ? filler_count[q] : longest;
+    end
+    count_a = 2;
+    count_b = 2;
+    while (count_a <= longest) begin
+      send_one(0, 2);
+      count_a++;
+    end
+    while (count_b <= longest) begin
+      send_one(1, 18);
+      count_b++;
+    end
+    reg_expect(REG_QUEUE_FILL + 12'(4 * 2), 32'(count_a), $sformatf("conflicts %s: QUEUE_FILL[2]", name));
+    reg_expect(REG_QUEUE_FILL + 12'(4 * 18), 32'(count_b), $sformatf("conflicts %s: QUEUE_FILL[18]", name));
+
+    // both ports start picking on the same edge
+    all_ready(READY_HIGH);
+    drain(2000, $sformatf("conflicts %s", name));
+    reg_read(REG_OUT0_AHEAD, ahead[0]);
+    reg_read(REG_OUT1_AHEAD, ahead[1]);
+    $display("conflicts %s: target slice %0d, %0d fillers, reads ahead %0d and %0d", name, target,
+             filler_count.sum(), ahead[0], ahead[1]);
+    // With two cells in each target queue and at most one in each filler queue, the only cell that can be
+    // read ahead is the one placed away from the target slice, so the counts are exact.
+    for (int p = 0; p < 2; p++) begin
+      if (longest <= 1 && ahead[p] != 32'(expected_ahead[p])) begin
+        fail($sformatf("conflicts %s: egress %0d read %0d cells ahead of their head, expected %0d", name, p, ahead[p],
+                       expected_ahead[p]));
+      end
+      if (longest > 1 && expected_ahead[p] > 0 && ahead[p] == 0) begin
+        fail($sformatf("conflicts %s: egress %0d never read the cell behind its head when only it could", name, p));
+      end
+    end
+    check_counters($sformatf("conflicts %s", name));
+  endtask
+
+  task automatic test_conflicts();
+    eop_permille = 300;
+    filler_next = 0;
+
+    // skid size as the buffer shows it: cells taken out of the slices of one stalled port
+    for (int p = 0; p < 2; p++) begin
+      all_ready(READY_LOW);
+      for (int k = 0; k < 24; k++) begin
+        send(p, p * 16 + 15, 1'b0);
+      end
+      cycles(80);
+      read_occupancy();
+      skid_cells[p] = 24 - (occupancy[0] + occupancy[1] + occupancy[2] + occupancy[3] + occupancy[4] + occupancy[5]);
+      $display("conflicts: a stalled egress %0d takes %0d cells out of the slices", p, skid_cells[p]);
+      if (skid_cells[p] < 1 || skid_cells[p] > HELD_OUTSIDE_MAX) begin
+        fail($sformatf("conflicts: stalled egress %0d took %0d of 24 cells out of the slices", p, skid_cells[p]));
+        skid_cells[p] = 1;
+      end
+      drain(500, "conflicts calibration");
+    end
+
+    conflict_case("all four in one slice", '{1, 1}, '{1, 1}, '{0, 2, 1, 3}, '{0, 0});
+    conflict_case("port 1 reads ahead", '{1, 1}, '{1, 0}, '{0, 2, 3, 1}, '{0, 1});
+    conflict_case("port 0 reads ahead", '{1, 0}, '{1, 1}, '{2, 0, 1, 3}, '{1, 0});
+    check_empty("conflicts");
+  endtask
+
+  // Random and long stalls of out*_ready under random traffic.
+  task automatic test_stalls();
+    eop_permille = 200;
+    withdraw_permille = 100;
+    generate_on(0, 900, PICK_ANY, 0);
+    generate_on(1, 900, PICK_ANY, 0);
+
+    ready_permille = '{500, 500};
+    all_ready(READY_RANDOM);
+    cycles(1200);
+
+    set_bursts(0, 1, 3, 1, 8);
+    ready_mode[1] = READY_LOW;
+    cycles(300);
+    ready_permille[1] = 300;
+    ready_mode[1] = READY_RANDOM;
+    cycles(600);
+
+    set_bursts(0, 1, 1, 1, 1);
+    set_bursts(1, 1, 1, 1, 1);
+    cycles(600);
+
+    ready_mode[0] = READY_LOW;
+    ready_mode[1] = READY_HIGH;
+    cycles(400);
+    ready_mode[0] = READY_HIGH;
+    ready_mode[1] = READY_LOW;
+    cycles(400);
+
+    set_bursts(0, 1, 6, 1, 3);
+    set_bursts(1, 5, 20, 5, 20);
+    cycles(800);
+
+    drain(4000, "stalls");
+    check_counters("stalls");
+    check_empty("stalls");
+  endtask
+
+  // Both egress ports stalled until the slices hold every cell they can.
+  task automatic test_full_buffer();
+    logic [31:0] value;
+    int          fill_sum;
+
+    eop_permille = 150;
+    all_ready(READY_LOW);
+    gen_step = '{2, 2};
+    generate_on(0, 1000, PICK_STRIDE, 0);
+    generate_on(1, 1000, PICK_STRIDE, 1);
+    wait_blocked(60, 3000, "full_buffer");
+    stop_traffic();
+
+    for (int s = 0; s < 6; s++) begin
+      reg_expect(REG_SLICE_OCC + 12'(4 * s), SLICE_CELLS, $sformatf("full_buffer: SLICE_OCC[%0d]", s));
+    end
+    $display("full_buffer: %0d cells held with the ingress ports stopped", ref_model.total);
+    if (ref_model.total < BUFFER_CELLS || ref_model.total > BUFFER_CELLS + 2 * HELD_OUTSIDE_MAX) begin
+      fail($sformatf("full_buffer: %0d cells accepted into a %0d-cell buffer", ref_model.total, BUFFER_CELLS));
+    end
+    check_counters("full_buffer");
+
+    fill_sum = 0;
+    for (int q = 0; q < 32; q++) begin
+      reg_read(REG_QUEUE_FILL + 12'(4 * q), value);
+      fill_sum += int'(value);
+      if (int'(value) > QUEUE_CELLS || int'(value) > ref_model.held[q] || int'(value) < ref_model.held[q] - HELD_OUTSIDE_MAX) begin
+        fail($sformatf("full_buffer: QUEUE_FILL[%0d] reads %0d with %0d cells of the queue held", q, value,
+                       ref_model.held[q]));
+      end
+    end
+    if (fill_sum < BUFFER_CELLS || fill_sum > BUFFER_CELLS + 2 * RESEQ_MAX) begin
+      fail($sformatf("full_buffer: queue fills add up to %0d with every slice full", fill_sum));
+    end
+
+    // refill while one port drains
+    ready_mode[0] = READY_HIGH;
+    gen_step = '{1, 1};
+    generate_on(0, 1000, PICK_STRIDE, 0);
+    generate_on(1, 1000, PICK_STRIDE, 16);
+    cycles(600);
+
+    drain(4000, "full_buffer");
+    check_counters("full_buffer");
+    check_empty("full_buffer");
+    check_fill_empty("full_buffer");
+  endtask
+
+  // Queue 5 held full with both ingress ports on it, then drained a few cells at a time.
+  task automatic test_queue_limit();
+    logic [31:0] value;
+    longint      total;
+
+    eop_permille = 100;
+    ready_mode[0] = READY_LOW;
+    ready_mode[1] = READY_HIGH;
+    generate_on(0, 1000, PICK_FIXED, 5);
+    generate_on(1, 1000, PICK_FIXED, 5);
+    wait_blocked(60, 1000, "queue_limit");
+    reg_expect(REG_QUEUE_FILL + 12'(4 * 5), QUEUE_CELLS, "queue_limit: QUEUE_FILL[5] with both ports blocked");
+    if (ref_model.held[5] < QUEUE_CELLS || ref_model.held[5] > QUEUE_CELLS + HELD_OUTSIDE_MAX) begin
+      fail($sformatf("queue_limit: queue 5 took %0d cells", ref_model.held[5]));
+    end
+
+    // leave one or two places at a time
+    set_bursts(0, 1, 3, 3, 12);
+    accept_log = '{0, 0};
+    accept_log_on = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      cycles(300);
+      reg_read(REG_QUEUE_FILL + 12'(4 * 5), value);
+      if (int'(value) > QUEUE_CELLS || int'(value) < QUEUE_CELLS - 8) begin
+        fail($sformatf("queue_limit: QUEUE_FILL[5] reads %0d while trickling", value));
+      end
+    end
+    accept_log_on = 1'b0;
+    total = accept_log[0] + accept_log[1];
+    $display("queue_limit: ingress 0 placed %0d, ingress 1 placed %0d cells into the full queue", accept_log[0],
+             accept_log[1]);
+    if (total < 100 || accept_log[0] * 3 < total || accept_log[1] * 3 < total) begin
+      fail($sformatf("queue_limit: ingress ports took %0d and %0d of the places that came free", accept_log[0],
+                     accept_log[1]));
+    end
+
+    // the other egress port's queues share the ingress meanwhile
+    generate_on(1, 1000, PICK_EGRESS, 1);
+    cycles(300);
+
+    drain(3000, "queue_limit");
+    check_counters("queue_limit");
+    check_empty("queue_limit");
+  endtask
+
+  // Egress 1 held stalled and released, then the occupancy-ranked order of egress 0.
+  task automatic test_egress_stall();
+    longint counts [2];
+    longint dry;
+    longint held_port1;
+    longint held [2];
+    localparam int  WINDOW = 600;
+    localparam real RECOVERY_GOAL = 98.0;
+
+    eop_permille = 200;
+    ready_mode[0] = READY_HIGH;
+    ready_mode[1] = READY_LOW;
+    generate_on(0, 1000, PICK_ANY, 0);
+    generate_on(1, 1000, PICK_ANY, 0);
+    cycles(2000);
+    dry = cycle - last_delivery_cycle[0];
+    held_port1 = 0;
+    for (int q = 16; q < 32; q++) begin
+      held_port1 += longint'(ref_model.held[q]);
+    end
+    $display("egress_stall: egress 0 idle for the last %0d cycles, %0d cells held for egress 1", dry, held_port1);
+
+    // release: new cells go to egress 0 only, so both ports have work
+    generate_on(0, 1000, PICK_EGRESS, 0);
+    generate_on(1, 1000, PICK_EGRESS, 0);
+    ready_mode[1] = READY_HIGH;
+    cycles(150);
+    held = '{0, 0};
+    for (int q = 0; q < 32; q++) begin
+      held[q / 16] += longint'(ref_model.held[q]);
+    end
+    measure_window(WINDOW, counts);
+    $display("egress_stall: after release egress 0 %0d, egress 1 %0d cells in %0d cycles, from %0d and %0d held",
+             counts[0], counts[1], WINDOW, held[0], held[1]);
+    // Recovery is judged below the throughput goal, which the workload run judges over a longer window,
+    // because a 600-cycle window carries about half a percent of sampling noise.
+    for (int p = 0; p < 2; p++) begin
+      if (percent(counts[p], WINDOW) < RECOVERY_GOAL) begin
+        fail($sformatf("egress_stall: egress %0d delivered %0d cells in %0d cycles after release", p, counts[p],
+                       WINDOW));
+      end
+    end
+    drain(3000, "egress_stall");
+
+    // occupancy-ranked service: queue 7 long, queue 12 short, both of egress 0
+    ready_mode[0] = READY_LOW;
+    for (int k = 0; k < 60; k++) begin
+      send(0, 7, k % 4 == 3);
+    end
+    cycles(100);
+    for (int k = 0; k < 4; k++) begin
+      send(1, 12, k == 3);
+    end
+    cycles(60);
+    rank_long_queue = 7;
+    rank_short_queue = 12;
+    rank_margin = 4;
+    rank_check_on = 1'b1;
+    ready_mode[0] = READY_HIGH;
+    drain(500, "egress_stall ranked");
+    rank_check_on = 1'b0;
+    check_counters("egress_stall");
+    check_empty("egress_stall");
+  endtask
+
+  // Core reset alone in mid-traffic, twice, with the APB side running.
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic        error;
+    logic [31:0] scratch_expected;
+    longint      first_accept [2];
+    longint      release_cycle;
+
+    eop_permille = 200;
+    generate_on(0, 800, PICK_ANY, 0);
+    generate_on(1, 800, PICK_ANY, 0);
+    ready_permille = '{700, 700};
+    all_ready(READY_RANDOM);
+    reg_write(REG_SCRATCH, 32'h1234_5678);
+    cycles(400);
+
+    for (int round = 0; round < 2; round++) begin
+      // cells offered and taken at the edge after the reset begins; egress 1 stalled in the second round,
+      // so that its skid and resequencer hold cells at the reset
+      gen_permille = '{1000, 1000};
+      ready_mode[0] = READY_HIGH;
+      ready_mode[1] = round == 1 ? READY_LOW : READY_HIGH;
+      cycles(60);
+
+      // a register read in flight when the reset begins
+      fork
+        apb.transfer(1'b0, REG_SCRATCH, 32'h0);
+      join_none
+      apb_cycles(3 + round);
+      @(posedge clk);
+      #(round == 0 ? 0.6 * half_period : 1.4 * half_period);
+      rst_n = 1'b0;
+      wait (apb.busy == 1'b0);
+      if (apb.timed_out) begin
+        fail("core_reset: APB read in flight at the reset never ended");
+      end else if (!((apb.last_error === 1'b1 && apb.last_rdata === 32'h0)
+                     || (apb.last_error === 1'b0 && apb.last_rdata === 32'h1234_5678))) begin
+        fail($sformatf("core_reset: read in flight at the reset ended with pslverr %b data 0x%08h", apb.last_error,
+                       apb.last_rdata));
+      end
+
+      // a register access while the core is in reset ends at once with an error
+      apb_cycles(4);
+      reg_access(1'b0, REG_ID, 32'h0, value, error);
+      if (error !== 1'b1 || value !== 32'h0 || apb.wait_cycles != 1) begin
+        fail($sformatf("core_reset: read during reset gave pslverr %b data 0x%08h after %0d cycles", error, value,
+                       apb.wait_cycles));
+      end
+      cycles(20);
+
+      // release between edges, with cells offered and an APB access in the first cycle after
+      @(negedge apb_pclk);
+      #(0.3 * APB_PERIOD_NS * 1.0ns);
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      first_accept = '{-1, -1};
+      fork
+        apb.transfer(1'b1, REG_SCRATCH, 32'hCAFE_0000 | round, 1'b1);
+      join_none
+      fork
+        begin
+          for (int waited = 0; waited < 30 && (first_accept[0] < 0 || first_accept[1] < 0); waited++) begin
+            @(negedge clk);
+            for (int p = 0; p < 2; p++) begin
+              if (first_accept[p] < 0 && last_accept_cycle[p] > release_cycle) begin
+                first_accept[p] = last_accept_cycle[p];
+              end
+            end
+          end
+        end
+      join
+      if (first_accept[0] < 0 || first_accept[1] < 0) begin
+        fail($sformatf("core_reset: ingress took no offered cell within 30 cycles of the reset ending (%0d, %0d)",
+                       first_accept[0], first_accept[1]));
+      end
+      wait (apb.busy == 1'b0);
+      scratch_expected = apb.last_error ? 32'h0 : (32'hCAFE_0000 | round);
+      if (apb.timed_out) begin
+        fail("core_reset: APB write in the first cycle after reset never ended");
+      end
+      reg_expect(REG_SCRATCH, scratch_expected, "core_reset: SCRATCH after a write in the first cycle");
+      reg_expect(REG_CTRL, CTRL_RESET, "core_reset: CTRL after core reset");
+      cycles(20);
+      gen_permille = '{800, 800};
+      all_ready(READY_RANDOM);
+      cycles(300);
+      reg_write(REG_SCRATCH, 32'h1234_5678);
+    end
+
+    drain(3000, "core_reset");
+    check_counters("core_reset");
+    check_empty("core_reset");
+  endtask
+
+  // APB reset alone while cells keep moving; the reset begins near the end of a transfer.
+  task automatic test_apb_reset();
+    int     usual;
+    longint delivered_before;
+
+    eop_permille = 200;
+    generate_on(0, 800, PICK_ANY, 0);
+    generate_on(1, 800, PICK_ANY, 0);
+    ready_permille = '{900, 900};
+    all_ready(READY_RANDOM);
+    reg_write(REG_SCRATCH, 32'hA5A5_5A5A);
+    reg_expect(REG_ID, ID_VALUE, "apb_reset: ID");
+    usual = apb.wait_cycles;
+    $display("apb_reset: a read takes %0d access cycles", usual);
+
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int edges;
+      @(negedge apb_pclk);
+      fork
+        apb.transfer(1'b0, REG_OUT0_CELLS, 32'h0, 1'b1);
+      join_none
+
+      // the setup edge, then one edge for each access cycle: pready is due at edge usual + 1
+      edges = usual + (attempt == 0 ? -1 : attempt == 3 ? 1 : 0);
+      repeat (edges) @(posedge apb_pclk);
+      #(0.4 * APB_PERIOD_NS * 1.0ns);
+      apb_presetn = 1'b0;
+      apb.abort = 1'b1;
+      delivered_before = delivered_total[0] + delivered_total[1];
+      wait (apb.busy == 1'b0);
+      apb_cycles(5);
+      if (delivered_total[0] + delivered_total[1] == delivered_before) begin
+        fail("apb_reset: no cell left the buffer during the APB reset");
+      end
+
+      // release between edges and access in the first cycle after
+      #(0.3 * APB_PERIOD_NS * 1.0ns);
+      apb_presetn = 1'b1;
+      apb.abort = 1'b0;
+      apb.transfer(1'b0, REG_SCRATCH, 32'h0, 1'b1);
+      if (apb.timed_out || apb.last_error !== 1'b0 || apb.last_rdata !== 32'hA5A5_5A5A) begin
+        fail($sformatf("apb_reset: read of SCRATCH in the first cycle after APB reset gave pslverr %b data 0x%08h%s",
+                       apb.last_error, apb.last_rdata, apb.timed_out ? ", timed out" : ""));
+      end
+      cycles(50 + 37 * attempt);
+    end
+
+    reg_expect(REG_CTRL, CTRL_RESET, "apb_reset: CTRL after APB reset");
+    drain(3000, "apb_reset");
+    check_counters("apb_reset");
+    check_empty("apb_reset");
+  endtask
+
+  // Every register: reset values, access types, errors, counters and port enables.
+  task automatic test_registers();
+    logic [11:0] unmapped [20] = '{12'h00C, 12'h028, 12'h02C, 12'h030, 12'h03C, 12'h058, 12'h05C, 12'h07C,
+                                   12'h100, 12'h104, 12'h200, 12'h400, 12'h800, 12'hFFC,
+                                   12'h001, 12'h006, 12'h00B, 12'h012, 12'h043, 12'h082};
+    logic [11:0] counters [6] = '{REG_IN0_CELLS, REG_IN1_CELLS, REG_OUT0_CELLS, REG_OUT1_CELLS, REG_OUT0_AHEAD,
+                                  REG_OUT1_AHEAD};
+    logic [31:0] patterns [6] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h8000_0001,
+                                  32'h0123_4567};
+    logic [31:0] values [6];
+    logic [31:0] value;
+    longint      accepted;
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CTRL, CTRL_RESET, "CTRL");
+    reg_expect(REG_SCRATCH, 32'h0, "SCRATCH");
+    foreach (counters[i]) begin
+      reg_expect(counters[i], 32'h0, $sformatf("counter 0x%03h at reset", counters[i]));
+    end
+    check_empty("registers reset");
+    check_fill_empty("registers reset");
+
+    // unmapped and read-only
+    foreach (unmapped[i]) begin
+      reg_expect_error(1'b0, unmapped[i], "unmapped offset");
+      reg_expect_error(1'b1, unmapped[i], "unmapped offset");
+    end
+    reg_expect_error(1'b1, REG_ID, "ID");
+    reg_expect_error(1'b1, REG_SLICE_OCC, "SLICE_OCC[0]");
+    reg_expect_error(1'b1, REG_SLICE_OCC + 12'h014, "SLICE_OCC[5]");
+    reg_expect_error(1'b1, REG_QUEUE_FILL, "QUEUE_FILL[0]");
+    reg_expect_error(1'b1, REG_QUEUE_FILL + 12'h044, "QUEUE_FILL[17]");
+    reg_expect_error(1'b1, REG_QUEUE_FILL + 12'h07C, "QUEUE_FILL[31]");
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after writes elsewhere");
+    check_empty("registers after read-only writes");
+    reg_expect(REG_QUEUE_FILL + 12'h044, 32'h0, "QUEUE_FILL[17] after a write");
+
+    // read-write
+    foreach (patterns[i]) begin
+      reg_write(REG_SCRATCH, patterns[i]);
+      reg_expect(REG_SCRATCH, patterns[i], "SCRATCH");
+    end
+    reg_write(REG_CTRL, 32'hFFFF_FFF0);
+    reg_expect(REG_CTRL, 32'h0, "CTRL with its enables cleared");
+    reg_write(REG_CTRL, 32'hFFFF_FFF5);
+    reg_expect(REG_CTRL, 32'h5, "CTRL");
+    reg_write(REG_CTRL, 32'h0000_000A);
+    reg_expect(REG_CTRL, 32'hA, "CTRL");
+    reg_write(REG_CTRL, CTRL_RESET);
+    reg_expect(REG_SCRATCH, 32'h0123_4567, "SCRATCH after CTRL writes");
+
+    // counters against the pins, then clear one at a time
+    eop_permille = 200;
+    all_ready(READY_HIGH);
+    generate_on(0, 700, PICK_ANY, 0);
+    generate_on(1, 700, PICK_ANY, 0);
+    cycles(600);
+    drain(1000, "registers counters");
+    check_counters("registers");
+    foreach (counters[i]) begin
+      reg_read(counters[i], values[i]);
+    end
+    if (longint'(values[4]) > out_count[0] || longint'(values[5]) > out_count[1]) begin
+      fail($sformatf("OUT_AHEAD counters %0d and %0d exceed the cells delivered", values[4], values[5]));
+    end
+    foreach (counters[i]) begin
+      reg_write(counters[i], 32'hFFFF_FFFF - i);
+      values[i] = 32'h0;
+      foreach (counters[j]) begin
+        reg_expect(counters[j], values[j], $sformatf("counter 0x%03h after a write to 0x%03h", counters[j],
+                                                     counters[i]));
+      end
+    end
+    in_count = '{0, 0};
+    out_count = '{0, 0};
+
+    // port enables, one at a time under traffic
+    generate_on(0, 1000, PICK_ANY, 0);
+    generate_on(1, 1000, PICK_ANY, 0);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      longint taken [2];
+      longint sent [2];
+      reg_write(REG_CTRL, CTRL_RESET & ~(32'h1 << bit_index));
+      cycles(4);
+      taken = accepted_total;
+      sent = delivered_total;
+      cycles(300);
+      if (bit_index < 2) begin
+        if (accepted_total[bit_index] != taken[bit_index]) begin
+          fail($sformatf("CTRL bit %0d clear: ingress %0d took %0d cells", bit_index, bit_index,
+                         accepted_total[bit_index] - taken[bit_index]));
+        end
+        if (accepted_total[1 - bit_index] == taken[1 - bit_index]) begin
+          fail($sformatf("CTRL bit %0d clear: ingress %0d stopped too", bit_index, 1 - bit_index));
+        end
+      end else begin
+        if (delivered_total[bit_index - 2] != sent[bit_index - 2]) begin
+          fail($sformatf("CTRL bit %0d clear: egress %0d delivered %0d cells", bit_index, bit_index - 2,
+                         delivered_total[bit_index - 2] - sent[bit_index - 2]));
+        end
+      end
+      reg_write(REG_CTRL, CTRL_RESET);
+      taken = accepted_total;
+      sent = delivered_total;
+      cycles(200);
+      if (bit_index < 2 && accepted_total[bit_index] == taken[bit_index]) begin
+        fail($sformatf("CTRL bit %0d set again: ingress %0d takes no cell", bit_index, bit_index));
+      end
+      if (bit_index >= 2 && delivered_total[bit_index - 2] == sent[bit_index - 2]) begin
+        fail($sformatf("CTRL bit %0d set again: egress %0d delivers no cell", bit_index, bit_index - 2));
+      end
+    end
+    drain(3000, "registers enables");
+    check_counters("registers after enables");
+    check_empty("registers");
+    check_fill_empty("registers");
+  endtask
+
+  // Both ingress ports on one queue in one cycle, under light load so that acceptance order is queue order.
+  task automatic test_same_queue();
+    eop_permille = 250;
+    all_ready(READY_HIGH);
+    ref_model.strict_order = 1'b1;
+    same_edge_pairs = 0;
+
+    for (int burst = 0; burst < 24; burst++) begin
+      int q;
+      q = below(1, 32);
+      generate_on(0, 1000, PICK_FIXED, q);
+      generate_on(1, 1000, PICK_FIXED, q);
+      cycles(8 + below(1, 12));
+      stop_traffic();
+      cycles(30);
+    end
+
+    gen_set[0] = '{3, 19, 28};
+    gen_set[1] = '{3, 19, 28};
+    generate_on(0, 450, PICK_SET, 0);
+    generate_on(1, 450, PICK_SET, 0);
+    cycles(1000);
+    drain(1000, "same_queue");
+    ref_model.strict_order = 1'b0;
+
+    $display("same_queue: %0d edges took one cell for the same queue on both ingress ports", same_edge_pairs);
+    if (same_edge_pairs < 100) begin
+      fail($sformatf("same_queue: only %0d edges with both ports on one queue", same_edge_pairs));
+    end
+    check_counters("same_queue");
+    check_empty("same_queue");
+  endtask
+
+  // MAIN
+  initial begin
+    cycle = 0;
+    errors = 0;
+    first_error = "";
+    armed = 1'b0;
+    apb_armed = 1'b0;
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    in_valid = 2'b00;
+    in_eop = 2'b00;
+    out_ready = 2'b00;
+    for (int p = 0; p < 2; p++) begin
+      in_data[p] = '0;
+      in_queue[p] = '0;
+      gen_on[p] = 1'b0;
+      gen_permille[p] = 0;
+      gen_pick[p] = PICK_ANY;
+      gen_queue[p] = 0;
+      gen_step[p] = 1;
+      gen_set[p].delete();
+      requests[p].delete();
+      ready_mode[p] = READY_HIGH;
+      ready_permille[p] = 1000;
+      burst_high[p] = '{1, 1};
+      burst_low[p] = '{1, 1};
+      burst_left[p] = 0;
+      in_count[p] = 0;
+      out_count[p] = 0;
+      accepted_total[p] = 0;
+      delivered_total[p] = 0;
+      last_accept_cycle[p] = 0;
+      last_delivery_cycle[p] = 0;
+      window_count[p] = 0;
+      accept_log[p] = 0;
+      hold_valid[p] = 1'b0;
+      hold_data[p] = '0;
+      hold_queue[p] = '0;
+      hold_eop[p] = 1'b0;
+      skid_cells[p] = 1;
+    end
+    eop_permille = 0;
+    withdraw_permille = 0;
+    in_requested = '{1'b0, 1'b0};
+    next_serial = 0;
+    window_on = 1'b0;
+    accept_log_on = 1'b0;
+    same_edge_pairs = 0;
+    latency_on = 1'b0;
+    rank_check_on = 1'b0;
+    rank_long_queue = 0;
+    rank_short_queue = 0;
+    rank_margin = 0;
+    filler_next = 0;
+    last_slice = -1;
+    filler_count = '{default: 0};
+    occupancy = '{default: 0};
+
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.952;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state[0] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
+    random_state[1] = 64'hC2B2_AE3D_27D4_EB4F ^ (64'(seed) << 29) ^ 64'(seed * 7 + 1);
+    watchdog_cycles = 120000;
+    $display("test %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
+    start_clocks();
+
+    power_up();
+    case (test_name)
+      "workload":    test_workload();
+      "latency":     test_latency();
+      "hot_queue":   test_hot_queue();
+      "conflicts":   test_conflicts();
+      "stalls":      test_stalls();
+      "full_buffer": test_full_buffer();
+      "queue_limit": test_queue_limit();
+      "egress_stall": test_egress_stall();
+      "core_reset":  test_core_reset();
+      "apb_reset":   test_apb_reset();
+      "registers":   test_registers();
+      "same_queue":  test_same_queue();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
