@@ -143,11 +143,14 @@ module pbuf_table
   assign even_data = {4{{4'b0}, even_entry.desc}};
   assign odd_data  = {4{{4'b0}, odd_entry.desc}};
 
+  // Decode the lane at constant offsets. A part-select write at a variable offset becomes a shift by
+  // a negative amount in the netlist form, which the simulator reads at offset zero, so lanes 1 to 3
+  // would lose their mask.
   always_comb begin
-    even_mask = '0;
-    odd_mask  = '0;
-    even_mask[16*even_entry.seq[2:1] +: 16] = 16'hffff;
-    odd_mask[16*odd_entry.seq[2:1] +: 16]   = 16'hffff;
+    for (int lane = 0; lane < 4; lane++) begin
+      even_mask[16*lane +: 16] = {16{even_entry.seq[2:1] == 2'(lane)}};
+      odd_mask[16*lane +: 16]  = {16{odd_entry.seq[2:1] == 2'(lane)}};
+    end
   end
 
   // MACROS
