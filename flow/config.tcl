@@ -1,0 +1,105 @@
+# DESIGN
+set design_name   aosta_pbuf
+set flow_home     [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir  $flow_home/platforms/asap7
+set build_dir     [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist_file  [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/aosta_pbuf.v"}]
+set sdc_file      [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set thread_count  8
+
+# LIBRARIES
+set vt_flavors    {R L SL}
+set slice_macro   fakeram7_256x256
+set table_macro   fakeregfile_128x64
+set tap_cell      TAPCELL_ASAP7_75t_R
+# The kit's own list: the smallest gates (x1p, xp) crowd the pins of M1 and M2.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# FLOORPLAN
+set start_utilization  0.47         ;# cells and macros over the core, with scan flops
+set aspect_ratio       1.5          ;# east-west over north-south
+set core_margin        1.08         ;# die edge to core, four sites
+set slice_channel      20.0         ;# between the pin edges of a slice pair
+set slice_halo         2.0          ;# rows kept clear round every macro
+set macro_back_gap     0.2          ;# least gap between macros that stand back to back
+set table_channel      18.0         ;# between the pin edges of a table pair
+set table_east_margin  30.0         ;# east table to the east core edge
+set tap_distance       25.0
+set channel_max_density 40          ;# percent, cell density in macro channels at global placement
+
+# PINS
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+set clock_port            clk
+
+# POWER GRID
+set rail_width     0.018
+set strap5_width   0.12
+set strap5_spacing 0.072
+set strap5_pitch   5.4
+set strap5_offset  0.300
+set strap6_width   0.288
+set strap6_spacing 0.096
+set strap6_pitch   5.4
+set strap6_offset  0.513
+set pin_strap_clearance 1.5         ;# um from a macro pin edge to the nearest M5 strap
+# Position of the macro pins between M5 tracks, in pitches. The slices' pins sit on a
+# track, where the vias into them land. The register file leaves M4 open between
+# its pins and its supply bars, and a via there reaches the bars, so its pins sit
+# between tracks and are entered on M4 from the channel.
+set pin_track_phase [dict create fakeram7_256x256 0.0 fakeregfile_128x64 0.5]
+set mesh_width     1.6
+set mesh_spacing   1.6
+set mesh_pitch     10.8
+set mesh_offset    2.0
+# pdngen packs cuts at the LEF's least spacing (34 nm on V6), which the DRC deck
+# rejects: V6 and V7 cuts need 45 nm and V8 cuts more.
+set cut_pitch_v6v7 {0.078 0.078}
+set cut_pitch_v8   {0.114 0.114}
+
+# ROUTING
+set signal_layers  M1-M7
+set route_min      M2
+set route_max      M7
+set clock_min      M4
+set power_layers   {M8 M9}
+set route_adjustment 0.25
+# every flavor has its own implant, so each needs its own fillers
+set fill_cells {}
+foreach vt $vt_flavors {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# SCAN
+set scan_chains_core   7            ;# chains 0 to 6 on clk, chain 7 on apb_pclk
+set scan_core_clock    clk
+set scan_apb_clock     apb_pclk
+set scan_enable_port   scan_en
+# A chain must not end on the first flop of a synchronizer: its output would
+# time against scan_out as a crossing.
+set scan_sync_first    {*_sync.meta*}
+# flop to scan flop, by drive strength
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# PLACEMENT
+set place_density      0.60
+set place_seed         1
+set setup_margin       0.0          ;# ps
+
+# CLOCK TREE
+set stages_with_tree     {cts route eco}
+set macro_clock_pins     {clk wclk rclk}
+set cts_root_buffer      BUFx12_ASAP7_75t_R
+set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set macro_clock_buffer   BUFx8_ASAP7_75t_R
+set cts_cluster_size     24
+set cts_cluster_diameter 40         ;# um
+set hold_margin          5.0        ;# ps, on top of the 8 ps hold uncertainty
+
+# ECO
+# The kit update writes an updated copy of the platform and its list of banned cells.
+set eco_platform_dir [expr {[info exists ::env(ECO_PLATFORM)] ? $::env(ECO_PLATFORM) : "build/eco/platform"}]
+set eco_neighbourhood 2.0           ;# um round a changed cell whose nets are routed again
+set eco_banned_file  [expr {[info exists ::env(ECO_BANNED)] ? $::env(ECO_BANNED) : "$eco_platform_dir/banned_cells.txt"}]

@@ -1,0 +1,91 @@
+# LAYOUT FLOW
+# Included by the top Makefile after tools/tools.mk, which sets PNR_CMD: the router's
+# command that runs one Tcl script and exits non-zero on an error.
+
+FLOW_BUILD ?= build/flow
+NETLIST    ?= build/synth/aosta_pbuf.v
+FLOW_SDC   ?= constraints/func.sdc
+export FLOW_BUILD NETLIST FLOW_SDC
+
+FLOW_SETTINGS := flow/config.tcl flow/setup.tcl
+FLOW_PLACED   := $(FLOW_BUILD)/place.def $(FLOW_BUILD)/scan_swap.def $(FLOW_BUILD)/reports/place_timing.rpt
+
+.PHONY: place-constraints place-constraints-selftest floorplan place place-check place-check-selftest place-picture cts route eco clean-flow
+
+floorplan: $(FLOW_BUILD)/scan_swap.def
+place: $(FLOW_PLACED)
+
+# STAGES
+$(FLOW_BUILD)/floorplan.odb:    flow/floorplan.tcl $(FLOW_SETTINGS) $(NETLIST) $(FLOW_SDC)
+$(FLOW_BUILD)/pins.odb:         flow/pins.tcl $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/pdn.odb:          flow/pdn.tcl $(FLOW_BUILD)/pins.odb
+$(FLOW_BUILD)/scan_swap.odb:    flow/scan_swap.tcl $(FLOW_BUILD)/pdn.odb
+$(FLOW_BUILD)/place_global.odb: flow/place_global.tcl $(FLOW_BUILD)/scan_swap.odb
+$(FLOW_BUILD)/scan_stitch.odb:  flow/scan_stitch.tcl $(FLOW_BUILD)/place_global.odb
+$(FLOW_BUILD)/place.odb:        flow/place.tcl $(FLOW_BUILD)/scan_stitch.odb
+$(FLOW_BUILD)/cts.odb:          flow/cts.tcl $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/route.odb:        flow/route.tcl $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/eco.odb:          flow/eco.tcl $(FLOW_BUILD)/route.odb
+
+$(FLOW_BUILD)/%.odb:
+	$(if $(PNR_CMD),,$(error PNR_CMD is not set: include tools/tools.mk first))
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "layout stage $*"
+	@start=$$(date +%s); \
+	if $(PNR_CMD) flow/$*.tcl > $(FLOW_BUILD)/logs/$*.log 2>&1; then \
+	  echo "layout stage $* took $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(FLOW_BUILD)/logs/$*.log; rm -f $@; exit 1; \
+	fi
+
+# DEF FOR SIGN-OFF AND CHECKS
+$(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb flow/write_def.tcl
+	DEF_STAGE=$* $(PNR_CMD) flow/write_def.tcl > $(FLOW_BUILD)/logs/$*_def.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_def.log; exit 1; }
+
+$(FLOW_BUILD)/reports/%_timing.rpt: $(FLOW_BUILD)/%.odb flow/report.tcl
+	REPORT_STAGE=$* $(PNR_CMD) flow/report.tcl > $(FLOW_BUILD)/logs/$*_report.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_report.log; exit 1; }
+	@head -n 2 $@
+
+# CHECKS AND PICTURE
+place-check: $(FLOW_BUILD)/place.def $(FLOW_BUILD)/scan_swap.def
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/place.def
+
+# The check must reject a placed design whose ingress pin was moved to the east edge.
+place-check-selftest: $(FLOW_BUILD)/place.def $(FLOW_BUILD)/scan_swap.def
+	python3 tests/cases/floorplan_moved_pin.py $(FLOW_BUILD)/place.def $(FLOW_BUILD)/moved_pin.def
+	@if python3 scripts/check_floorplan.py $(FLOW_BUILD)/moved_pin.def \
+	    > $(FLOW_BUILD)/reports/moved_pin_check.txt; then \
+	  echo "floorplan check passed a moved pin"; exit 1; \
+	else \
+	  grep FAIL $(FLOW_BUILD)/reports/moved_pin_check.txt; echo "floorplan check rejects a moved pin"; \
+	fi
+
+place-picture: $(FLOW_BUILD)/place.def
+	scripts/layout_picture.sh $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.png
+
+cts: $(FLOW_BUILD)/cts.def $(FLOW_BUILD)/reports/cts_timing.rpt
+route: $(FLOW_BUILD)/route.def $(FLOW_BUILD)/reports/route_timing.rpt
+eco: $(FLOW_BUILD)/eco.def
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+# CONSTRAINTS, MACROS AND SUPPLIES OF THE PLACED DESIGN
+# The SDC is read again here, so a name that matches nothing shows as a warning in this log.
+place-constraints: $(FLOW_BUILD)/place.odb flow/check.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(PNR_CMD) flow/check.tcl > $(FLOW_BUILD)/logs/check.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/check.log; exit 1; }
+	@if grep -E 'WARNING STA-[0-9]+.*not found' $(FLOW_BUILD)/logs/check.log; then \
+	  echo "FAIL a constraint matches nothing"; exit 1; fi
+	@tail -n 2 $(FLOW_BUILD)/logs/check.log
+
+# The check must reject an SDC with a name that matches nothing.
+place-constraints-selftest: $(FLOW_BUILD)/place.odb flow/check.tcl
+	@FLOW_SDC=tests/cases/unmatched_port.sdc $(PNR_CMD) flow/check.tcl > $(FLOW_BUILD)/logs/check_selftest.log 2>&1; \
+	if grep -E 'WARNING STA-[0-9]+.*not found' $(FLOW_BUILD)/logs/check_selftest.log; then \
+	  echo "constraint check rejects an unmatched name"; \
+	else \
+	  echo "constraint check passed an SDC with an unmatched name"; exit 1; \
+	fi
