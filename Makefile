@@ -1,0 +1,49 @@
+# Aosta-PBUF build: RTL checks, synthesis, layout, sign-off.
+
+SHELL      := /bin/bash
+TOP        := aosta_pbuf
+BUILD      := build
+CONFIG     := signoff/$(TOP).toml
+THREADS    ?= 8
+
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MODEL_FILES := $(wildcard tb/models/*.sv)
+
+.PHONY: all ci lint bench mutants depth model early signoff clean
+
+all: place
+
+# The last netlist of the flow that CI runs is the placed one, with scan.
+EQUIV_NETLIST := $(BUILD)/flow/place.v
+
+# tool commands and the synthesis and equivalence rules
+include tools/tools.mk
+
+# layout stages
+include flow/flow.mk
+
+# RTL CHECKS
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module $(TOP) $(RTL_FILES) $(MODEL_FILES)
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants,coverage --out $(BUILD)/signoff/mutants
+
+depth:
+	tests/depth/run.sh
+
+model:
+	model/run
+
+# EARLY SIGN-OFF ON THE PLACED DESIGN
+early: $(BUILD)/flow/place.def
+	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
+
+# CONTINUOUS INTEGRATION
+ci: bench mutants place place-constraints place-constraints-selftest place-check place-check-selftest early equiv depth
+
+clean:
+	rm -rf $(BUILD)/*
