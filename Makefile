@@ -27,10 +27,10 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module $(TOP) $(RTL_FILES) $(MODEL_FILES)
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only mutants,coverage --out $(BUILD)/signoff/mutants
+	signoff run $(CONFIG) -j $(THREADS) --only mutants,coverage --out $(BUILD)/signoff/mutants
 
 depth:
 	tests/depth/run.sh
@@ -40,7 +40,7 @@ model:
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: $(BUILD)/flow/place.def
-	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
 ci: bench mutants place place-constraints place-constraints-selftest place-check place-check-selftest early equiv depth

@@ -1243,13 +1243,42 @@ module aosta_pbuf_tb;
     check_empty("egress_stall");
   endtask
 
-  // Core reset alone in mid-traffic, twice, with the APB side running.
+  // Edges from the rise of rst_n to the sample at which in_ready is first seen high. The core leaves
+  // reset at the second edge and the ready registers load at the third, so a cell can move at the fourth.
+  localparam int READY_EDGE = 3;
+
+  // Samples both ingress ready pins between the edges that follow the rise of rst_n.
+  task automatic check_ready_edge(string where);
+    int rise [2];
+    int edges;
+    rise = '{-1, -1};
+    edges = 0;
+    while (edges < READY_EDGE + 4 && (rise[0] < 0 || rise[1] < 0)) begin
+      @(posedge clk);
+      edges++;
+      @(negedge clk);
+      for (int p = 0; p < 2; p++) begin
+        if (rise[p] < 0 && in_ready[p] === 1'b1) begin
+          rise[p] = edges;
+        end
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (rise[p] != READY_EDGE) begin
+        fail($sformatf("%s: in%0d_ready rose after edge %0d from the reset release, expected edge %0d", where, p,
+                       rise[p], READY_EDGE));
+      end
+    end
+  endtask
+
+  // Core reset alone in mid-traffic, three times, with the APB side running.
   task automatic test_core_reset();
     logic [31:0] value;
     logic        error;
     logic [31:0] scratch_expected;
     longint      first_accept [2];
     longint      release_cycle;
+    realtime     phase;
 
     eop_permille = 200;
     generate_on(0, 800, PICK_ANY, 0);
@@ -1259,7 +1288,7 @@ module aosta_pbuf_tb;
     reg_write(REG_SCRATCH, 32'h1234_5678);
     cycles(400);
 
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       // cells offered and taken at the edge after the reset begins; egress 1 stalled in the second round,
       // so that its skid and resequencer hold cells at the reset
       gen_permille = '{1000, 1000};
@@ -1267,11 +1296,19 @@ module aosta_pbuf_tb;
       ready_mode[1] = round == 1 ? READY_LOW : READY_HIGH;
       cycles(60);
 
+      // third round: both ingress ports held off by a full queue when the reset begins
+      if (round == 2) begin
+        all_ready(READY_LOW);
+        generate_on(0, 1000, PICK_FIXED, 7);
+        generate_on(1, 1000, PICK_FIXED, 7);
+        wait_blocked(20, 600, "core_reset back-pressure");
+      end
+
       // a register read in flight when the reset begins
       fork
         apb.transfer(1'b0, REG_SCRATCH, 32'h0);
       join_none
-      apb_cycles(3 + round);
+      apb_cycles(3 + round % 2);
       @(posedge clk);
       #(round == 0 ? 0.6 * half_period : 1.4 * half_period);
       rst_n = 1'b0;
@@ -1292,10 +1329,21 @@ module aosta_pbuf_tb;
                        apb.wait_cycles));
       end
       cycles(20);
+      if (round == 2) begin
+        all_ready(READY_HIGH);
+        generate_on(0, 1000, PICK_ANY, 0);
+        generate_on(1, 1000, PICK_ANY, 0);
+      end
 
       // release between edges, with cells offered and an APB access in the first cycle after
       @(negedge apb_pclk);
       #(0.3 * APB_PERIOD_NS * 1.0ns);
+
+      // keep the release clear of a clk edge, where the simulator's order would decide the first edge
+      phase = $realtime - real'(longint'($realtime / (2.0 * half_period))) * 2.0 * half_period;
+      if (phase < 0.1 * half_period || phase > 1.9 * half_period) begin
+        #(0.5 * half_period);
+      end
       rst_n = 1'b1;
       release_cycle = cycle;
       first_accept = '{-1, -1};
@@ -1303,6 +1351,7 @@ module aosta_pbuf_tb;
         apb.transfer(1'b1, REG_SCRATCH, 32'hCAFE_0000 | round, 1'b1);
       join_none
       fork
+        check_ready_edge($sformatf("core_reset round %0d", round));
         begin
           for (int waited = 0; waited < 30 && (first_accept[0] < 0 || first_accept[1] < 0); waited++) begin
             @(negedge clk);
@@ -1317,6 +1366,12 @@ module aosta_pbuf_tb;
       if (first_accept[0] < 0 || first_accept[1] < 0) begin
         fail($sformatf("core_reset: ingress took no offered cell within 30 cycles of the reset ending (%0d, %0d)",
                        first_accept[0], first_accept[1]));
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (first_accept[p] >= 0 && first_accept[p] - release_cycle != READY_EDGE + 1) begin
+          fail($sformatf("core_reset: ingress %0d took its first cell at edge %0d after the reset release, expected %0d",
+                         p, first_accept[p] - release_cycle, READY_EDGE + 1));
+        end
       end
       wait (apb.busy == 1'b0);
       scratch_expected = apb.last_error ? 32'h0 : (32'hCAFE_0000 | round);
