@@ -1,6 +1,6 @@
 // Shared cell buffer: two ingress ports, six SRAM slices, two egress ports in per-queue order.
 module aosta_pbuf #(
-  parameter int RESEQ_DEPTH = 4
+  parameter int RESEQ_DEPTH = 5
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,

@@ -15,5 +15,6 @@ save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Tracks/Pref false} \
   -display_option {{Tracks/Non Pref} false} \
   -display_option {{Instances/Physical/Welltap} false} \
+  -display_option {Nets/Signal false} \
   -display_option {{Heat Maps/Placement Density} true} \
   $::env(PICTURE_PNG)
