@@ -88,16 +88,21 @@ module pbuf_reseq
   assign have_ready = order_count != 4'd0;
   assign out_free   = !out_valid_q | out_ready;
 
+  // Queue and eop load only with a cell and reset to 0, so they are never unknown.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
+      out_queue_q <= '0;
+      out_eop_q   <= 1'b0;
     end else if (out_free) begin
       out_valid_q <= have_ready | in_order;
+      if (have_ready | in_order) begin
+        out_queue_q <= have_ready ? entry_queue[order[0]] : capture_queue;
+        out_eop_q   <= have_ready ? entry_eop[order[0]] : capture_eop;
+      end
     end
     if (out_free) begin
-      out_data_q  <= have_ready ? entry_data[order[0]] : capture_data;
-      out_queue_q <= have_ready ? entry_queue[order[0]] : capture_queue;
-      out_eop_q   <= have_ready ? entry_eop[order[0]] : capture_eop;
+      out_data_q <= have_ready ? entry_data[order[0]] : capture_data;
     end
   end
 
