@@ -22,6 +22,9 @@ include tools/tools.mk
 # layout stages
 include flow/flow.mk
 
+# the project's own checks of netlists and RTL
+include scripts/checks.mk
+
 # RTL CHECKS
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module $(TOP) $(RTL_FILES) $(MODEL_FILES)
