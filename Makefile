@@ -46,7 +46,7 @@ early: $(BUILD)/flow/place.def
 	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants place place-constraints place-constraints-selftest place-check place-check-selftest early equiv depth
+ci: bench mutants place place-constraints place-constraints-selftest place-check place-check-selftest early equiv checks checks-selftest depth
 
 clean:
 	rm -rf $(BUILD)/*
