@@ -3,8 +3,9 @@ Aosta-PBUF design review
 
 The review was made against the requirements and the plan before design work began. Concrete
 cases were worked through the plan cycle by cycle and its budgets were recomputed. Only faults that
-could be shown with a failing case were kept, and the plan carries the fixes below. Bench runs are
-named by their ``+test=NAME`` argument.
+could be shown with a failing case were kept, and the plan carries the fixes below. Items M1 to M3
+came later from the Murphi models of the egress side ("Egress ordering models"). Bench runs are
+named by their ``+test=NAME`` argument, and model runs by their names in ``model/run``.
 
 .. list-table::
    :header-rows: 1
@@ -23,15 +24,20 @@ named by their ``+test=NAME`` argument.
      - serious
      - The pick advances the departure pointer. When a claim does not read its head, the queue's
        pick in flight is cancelled and the queue picks its head again first.
-     - ``make model``, ``+test=hot_queue``, ``+test=conflicts`` (read ahead then a repeat pick)
+     - ``make model`` (pipeline, messages), ``model/run planted`` (pipeline_no_cancel,
+       messages_no_cancel), ``+test=hot_queue`` (a lone queue picked every cycle),
+       ``+test=conflicts`` (a read ahead followed by a pick of the same queue, on every queue of
+       both ports)
    * - R2
      - Sequence numbers 0, 1 and 2 enter an empty queue on consecutive edges. The pick of 0 reads
        word ``{q, 000}`` at the edge where the descriptor of 2 is written into another lane of it.
      - serious
      - A descriptor write whose word is read in that cycle waits one cycle, and visibility follows
        the completed write.
-     - ``+test=latency`` with back-to-back cells into an empty queue and the register file model
-       returning unknown data on a read of a word written at that edge
+     - ``+test=latency`` (bursts of 2, 3, 4 and 8 cells into an empty queue, with the register
+       file model returning unknown data on a read of a word written at that edge),
+       ``+test=hot_queue`` and ``+test=same_queue`` (queues fed every cycle). The models leave the
+       write queue out.
    * - R3
      - Both heads in one slice and the winner's cell behind its head in the same slice. The
        last-conflict rule leaves one port without a read in about 1.4% of cycles, so it delivers in
@@ -40,16 +46,17 @@ named by their ``+test=NAME`` argument.
      - The port whose cell behind is readable reads it, and the other reads its head. The
        last-conflict rule decides only when both or neither can. The loss falls to about 0.23% per
        port.
-     - ``+test=workload`` (``port_throughput_pct`` at least 99), ``+test=conflicts``, the depth test
-       at ``RESEQ_DEPTH`` 3 and 6
+     - ``+test=conflicts`` (all four cells in one slice, and each port reading ahead, with exact
+       ``OUT*_AHEAD`` counts), ``+test=workload`` (``port_throughput_pct`` at least 99),
+       ``make depth`` (``RESEQ_DEPTH`` 3 and 6), ``model/run planted`` (pipeline_shared_slice)
    * - R4
      - A two-entry output skid. When ``out*_ready`` falls at edge t, the picks of edges t-4 to t are
        in flight, and each read ahead leaves one cell of backlog, so cells are lost. Credits for two
        entries halve the rate.
      - serious
      - Five skid entries per port beside the resequencer. Picks stop when the cells held plus the
-       reads in flight would exceed them. The size estimate was corrected.
-     - ``+test=stalls`` with random and long stalls, ``make model``
+       reads in flight would exceed them. The size estimate was corrected. M1 replaced this fix.
+     - as M1
    * - R5
      - A queue at 63 with both ingress ports on it. A "holds 64" check admits both, the second cell
        takes a sequence number 64 above the head's and overwrites its descriptor. Giving the place
@@ -57,49 +64,57 @@ named by their ``+test=NAME`` argument.
      - serious
      - Two cells for one queue only at 62 or fewer. A single place goes by a rotating pointer. Fill
        falls only when the head departs.
-     - ``+test=queue_limit``
+     - ``+test=queue_limit`` (queue 5 held at 64 with both ingress ports on it, single places
+       shared between the ports), ``+test=same_queue`` (both ports into one queue at one edge)
    * - R6
      - Registers behind clock gates enabled only by their load see no edge during reset.
        Configuration stays unknown after power-up, and a valid skid or read-ahead entry survives a
        core reset, so a cell from before the reset leaves after it.
      - serious
      - Every clock gate's enable includes the synchronized reset.
-     - four-state simulation after reset, ``+test=core_reset``
+     - ``make four-state-reset`` (RTL and placed netlist from an unknown state, with a core reset
+       under traffic), ``+test=core_reset`` (with egress 1 stalled, so that its entries hold cells
+       at the reset)
    * - R7
      - The 620 ps budget on ``in*_ready`` seemed to leave no room for a 200 to 240 ps clock
        insertion delay from the south edge.
      - no fault
      - None needed. Port budgets count from the mean clock arrival at the block's registers, so the
        insertion delay cancels. A port register must stay within 5% of the period of the mean.
-     - sign-off port budgets and clock checks in ``func``, clock tree record in runs/
+     - ``make early`` (port budgets at placement), clock reports of the routed runs r05, r07 and
+       r08 (port registers within 34 ps of the mean). The whole sign-off has not run.
    * - R8
      - ``in*_ready`` and ``out*_valid`` registers with synchronous reset fall only at the first edge
        after the reset asserts, so one transfer is taken into the reset.
      - minor
      - These outputs and ``apb_pready`` are gated by the asynchronously asserted reset before their
        pins.
-     - ``+test=core_reset``, ``+test=apb_reset``, each with a reset asserted between edges
+     - ``+test=core_reset`` (reset asserted between edges with cells offered and accepted),
+       ``+test=apb_reset`` (APB reset between edges near the end of a transfer)
    * - R9
      - With ``out1_ready`` held low, port 1's queues fill, both ingress ports stop at the first cell
        for a full queue, and egress 0 runs dry. Ranking also gives a short queue no bound.
      - minor
      - None in the design. Both are consequences of the required service and are stated in the
        specification.
-     - ``+test=egress_stall`` (both ports resume at full rate, then the ranked order of one port)
+     - ``+test=egress_stall`` (egress 0 runs dry while egress 1 is stalled, both ports deliver in
+       at least 98% of 600 cycles after the release, then the ranked order of each port)
    * - R10
      - Macro inputs need 50 ps of hold (55 ps with the derate) plus 8 ps of uncertainty, and a scan
        flip-flop at FF gives about 40 ps, so about 2,170 macro inputs miss hold by 15 to 27 ps.
      - minor
      - Each macro's clock pin is driven one tree level above its input registers' leaf, about 25 ps
        earlier, and the channels keep room for hold buffers.
-     - hold at FF in sign-off, clock tree record in runs/ with the macro clock offsets
+     - hold at FF in the routed runs r05, r07 and r08 (+4.8 ps or more). The macro clocks did
+       not come 25 ps early there, and hold repair covers the macro inputs. The whole sign-off has
+       not run.
    * - R11
      - With a five-entry skid and cells at 0.11 um2, the estimate is about 54,000 cells at depth 4
        and 52,700 at depth 3, so no depth reaches 50,000, and the core grows to about 295 x 197 um.
      - minor
      - Estimate and outline corrected. The first synthesis sets the depth nearest 50,000, and any
        remaining difference corrects the planned size.
-     - first-synthesis record in runs/ with the depth chosen
+     - r01 (``RESEQ_DEPTH`` 5 at 50,419 cells), r04 (outline at 47% starting utilization)
    * - R12
      - A register stage added on the write crossbar makes a write reach the SRAM one edge later, on
        the edge of a later claim's read of the same slice.
@@ -107,3 +122,35 @@ named by their ``+test=NAME`` argument.
      - An extra stage goes on the read crossbar. A write-side stage needs a matching stage between
        the claim and the slice input register. The specification states which stages exist.
      - all bench runs at the pipeline as built, ``+test=latency`` (11 cycles)
+   * - M1
+     - ``out*_ready`` low with no conflicts. Every read is in order and needs the skid, but the stop
+       of picks also counts the resequencer's entries, so at depth 4 the port takes nine cells
+       against five skid entries (case 1 of the models). Six reads can also be past the pick when
+       ``out*_ready`` falls.
+     - serious
+     - One pool of ``RESEQ_DEPTH`` + 5 entries per port for cells read ahead and cells in order.
+       Picks stop unless the held entries, the reads from the fetch to the capture stage and one
+       more fit in the pool.
+     - ``model/run planted`` (pipeline_pooled_credits, messages_pooled_credits). The runs of
+       ``make model`` check separate credits, not the pool. ``+test=stalls``,
+       ``+test=egress_stall`` and ``+test=conflicts`` hold ``out*_ready`` low without loss, but no
+       bench run checks the pool's bound exactly.
+   * - M2
+     - A re-pick after a read ahead loses its claim again without a read. When the read-ahead mark
+       travels only with the drop of the read ahead, the next re-pick does not step over the held
+       cell and reads it twice (case 2 of the models).
+     - serious
+     - A read-ahead mark per queue, set when the cell behind the head is read and cleared only when
+       the head is read. A failed claim restores it.
+     - ``make model``, ``model/run planted`` (pipeline_mark_cleared, messages_mark_dropped). The
+       bench does not set up case 2 on purpose.
+   * - M3
+     - A read ahead makes the pick of the same queue in that cycle stale, and its drop leaves the
+       next cycle without a claim (case 3 of the models). With one backlogged queue per port and
+       cells in random slices, the models' claim-rate estimate gives 0.917 reads per cycle.
+     - minor
+     - None. The loss is accepted because the measured throughput meets the goal. Reading the head
+       in the dropped slot would need the head descriptor kept in the claim unit, which is neither
+       modelled nor built.
+     - ``+test=workload`` (99.50%), ``+test=hot_queue`` (one queue per port, each at least 99%),
+       ``make depth`` (99.40% and 99.47%)

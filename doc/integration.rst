@@ -19,9 +19,9 @@ clock           ``func``        ``shift``       notes
 * The block's timing assumes 30 ps of setup and 8 ps of hold uncertainty on both clocks. The
   chip's jitter must fit within them.
 * The block contains its clock trees. Port budgets count from the mean clock arrival at the block's
-  registers, so the chip must deliver ``clk`` to the pin early by the block's insertion delay. That
-  delay is about 200 to 240 ps by estimate, and the measured figure is in the clock tree record in
-  runs/ and in the Liberty view.
+  registers, so the chip must deliver ``clk`` to the pin early by the block's insertion delay. The
+  routed layouts measured a mean of about 345 ps at the slow corner (r05 and r07), above the
+  estimate of 200 to 240 ps. The figure of the signed-off layout is given in the Liberty view.
 * No port runs on a divided or derived clock.
 
 Resets
@@ -80,9 +80,11 @@ Port timing
   third of the period, because the crossbar is across the die.
 * Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R``, and outputs to drive 5 fF.
   The chip must buffer its wires to match.
-* Cell port inputs go straight into registers at the pins, and cell port outputs come straight
-  from registers. The resets alone reach ``in*_ready``, ``out*_valid`` and ``apb_pready``
-  without a register, to close them at once.
+* Ingress inputs reach registers at the pins through at most one gate. ``out*_ready`` drives a
+  short select in front of the resequencer's registers and the event counters. Cell port outputs
+  come from registers.
+* The outputs of the reset synchronizers, which fall as soon as a reset is asserted, also gate
+  ``in*_ready``, ``out*_valid`` and ``apb_pready`` just before their pins to close them at once.
 * Pin layers and positions are given in the LEF view. Pins on the west and east edges use the
   horizontal layers and pins on the south edge the vertical layers.
 
@@ -105,8 +107,8 @@ Test
   ``clk`` and chain 7 on ``apb_pclk``. No chain changes clock.
 * Shift runs at 10 ns on both clocks with ``scan_en`` and ``scan_mode`` high. ``scan_en`` is also
   the test enable of all clock gates. Capture takes ``scan_en`` low with ``scan_mode`` high.
-* By the estimate, chains 0 to 6 hold about 1,770 flip-flops each and chain 7 about 90. The
-  stitched lengths are given with the netlist.
+* In the placed design of r04, chains 0 to 6 hold 1,875 or 1,876 flip-flops each and chain 7
+  holds 84. The stitched lengths of the final netlist are given with it.
 * In functional use ``scan_en`` and ``scan_mode`` must be tied low.
 
 Constant outputs

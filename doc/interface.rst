@@ -165,10 +165,12 @@ Ingress ports
   drop ``in*_valid`` in any cycle.
 * Each cell taken is delivered exactly once, unless a core reset discards it.
 * Each port holds up to three accepted cells that wait for admission (input register, skid entry
-  and header register). ``in*_ready`` falls before they could overflow, and the cycle in which it
-  falls is set by the RTL.
-* ``in*_ready`` is low while the port is disabled in ``CTRL`` and while the core is in reset. Cells
-  already accepted on a disabled port are still admitted and delivered.
+  and header register). ``in*_ready`` is set at each edge for the next cycle. It is high when the
+  port is enabled and the cells held in the three registers, plus one if ``in*_ready`` was high in
+  the ending cycle, less one if the header cell is admitted at this edge, are at most two.
+* ``in*_ready`` is low while the core is in reset and while the port is disabled in ``CTRL``, from
+  the edge after the one at which ``CTRL`` changes. Cells already accepted on a disabled port are
+  still admitted and delivered.
 * A port accepts one cell per cycle for as long as its cells are admitted at that rate, which holds
   while their queues and the buffer have room.
 
@@ -186,8 +188,8 @@ Egress ports
   filled (figure ``port_throughput_pct``).
 * A single backlogged queue is delivered at one cell per cycle.
 * While a port is disabled in ``CTRL`` it starts no new pick. Cells whose reads are in flight
-  still leave, in order. Whether a cell read ahead of a head that is not yet read leaves before the
-  port is enabled again is set by the RTL.
+  still leave, in order. A head whose read was lost to a slice conflict is picked again only after
+  the port is enabled, and a cell read ahead of it stays in the resequencer until then.
 
 Order
 -----
@@ -244,27 +246,28 @@ Where requests meet
      - The port whose cell behind its head lies in another slice reads that cell, and the other
        port reads its head. When both or neither could, the port that lost the last such conflict
        reads its head, and the other reads its cell behind if it can. A port loses its read only
-       when both heads and both cells behind them lie in one slice. Which port loses first after
-       reset is set by the RTL.
+       when both heads and both cells behind them lie in one slice. After a reset, port 0 keeps
+       its head at the first tie.
    * - a read and a write on one slice in one cycle
      - The read goes ahead and the write is placed in another slice. Reads never wait for writes.
    * - a write to an address freed by a read
      - The address is free from the read's claim edge, and any later write to it reaches the SRAM
        after the read.
    * - a descriptor write and a read of one table word in one cycle
-     - The write waits one cycle, and the read returns the word as it was. The cell becomes
-       visible one cycle later.
+     - When the word is read for a head, the write waits one cycle, the read returns the word as
+       it was, and the cell becomes visible one cycle later. When it is read for the cell behind a
+       head, the write goes ahead and that cell is not read ahead in that cycle.
    * - two descriptors for one egress port with equal parity in one cycle
      - They are written on consecutive cycles, in admission order.
    * - a cell read ahead of its head
      - It waits in the resequencer until its head has left. Its queue's fill falls by two when the
        head departs.
    * - an egress port stalled (``out*_ready`` low)
-     - The output register holds its cell and at most five more arrive in the skid. The port
-       then starts no read, and its queues fill up to 64 cells each. The first cell for a full
-       queue then holds its ingress port, so both ingress ports can stop and the other egress port
-       can run dry. When ``out*_ready`` returns, both egress ports resume at full rate. No cell is
-       lost.
+     - The output register holds its cell, and at most ``RESEQ_DEPTH`` + 5 more (10 at the
+       default depth of 5) enter the resequencer's entries. The port then starts no read, and its
+       queues fill up to 64 cells each. The first cell for a full queue then holds its ingress
+       port, so both ingress ports can stop and the other egress port can run dry. When
+       ``out*_ready`` returns, both egress ports resume at full rate. No cell is lost.
    * - a short queue beside a longer one on one port
      - The longer queue is served first. A short queue has no bound on its wait while a longer
        queue of its port stays at least as long.
@@ -289,10 +292,11 @@ Core reset alone (``rst_n`` low, ``apb_presetn`` high):
 * A transfer that ends normally before the APB side sees the reset loses its effect to the reset,
   since the reset clears all core registers.
 * A core reset shorter than three ``apb_pclk`` cycles may pass unseen by the APB side. A transfer
-  waiting for the core then completes normally, and takes effect, after the core leaves reset.
-* After ``rst_n`` rises, the core leaves reset at the second or third ``clk`` edge, and
-  ``in*_ready`` rises after that. The exact edge is set by the RTL. A sender must wait for
-  ``in*_ready`` as usual.
+  waiting for the core then completes normally after the core leaves reset, and a write may keep
+  its effect or lose it to the reset.
+* After ``rst_n`` rises, the core leaves reset at the second ``clk`` edge and ``in*_ready`` rises
+  at the third, so the first cell can transfer at the fourth edge. When ``rst_n`` rises close to an
+  edge, each of these can come one edge later. A sender must wait for ``in*_ready`` as usual.
 * An APB transfer whose access phase begins within four ``apb_pclk`` cycles after ``rst_n`` rises
   ends either as in reset or normally, never partly. Later transfers are normal.
 
@@ -313,15 +317,18 @@ APB transfers
 -------------
 
 The APB port follows APB3 with wait states and ``apb_pslverr``. Each access crosses to the core
-domain and back, so a transfer has three or four wait states when the bridge is idle. A transfer
-that follows at once can take two more while the previous handshake ends. The exact counts are set
-by the RTL, and a master must rely only on ``apb_pready``.
+domain and back. A transfer has three or four wait states when the bridge is idle, depending on
+the phase of the two clocks, and up to six when it follows the previous transfer at once, while
+that handshake ends. A master must rely only on ``apb_pready``.
 
+* ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers on ``apb_pclk``.
+  ``apb_prdata`` is 0 except with ``apb_pready`` on a read.
 * Accesses are 32 bits. An address with ``apb_paddr[1:0]`` other than 0 is unmapped.
 * A read of an unmapped offset returns 0 and ends with ``apb_pslverr`` high.
 * A write to an unmapped offset or to a read-only register is ignored and ends with
   ``apb_pslverr`` high.
-* Any write to a counter sets it to 0 and ends without error, whatever the write data.
+* Any write to a counter clears it and ends without error, whatever the write data. An event in
+  the cycle of the clear counts after it, and the counter then reads 1.
 * Bits of ``CTRL`` above bit 3 read 0 and ignore writes without error.
 * A change of ``CTRL`` has taken effect on the ports by the time its write transfer completes.
 

@@ -21,7 +21,7 @@ level, top module        ``aosta_pbuf``
 core clock, reset        ``clk`` (952 ps), ``rst_n`` (active low, asynchronous assert)
 APB clock, reset         ``apb_pclk`` (10 ns, asynchronous to ``clk``), ``apb_presetn``
 modes                    ``func``, and ``shift`` with both clocks at 10 ns
-sizing parameter         ``RESEQ_DEPTH``, planned 4, accepted range 3 to 6
+sizing parameter         ``RESEQ_DEPTH``, 5, accepted range 3 to 6
 ======================== ================================================================
 
 Ports and sides
@@ -88,7 +88,7 @@ Units
      - slice input register (read or write), lane select of the write data, SRAM wrapper
    * - ``pbuf_table``
      - 2
-     - descriptor write queue, even and odd descriptor macros
+     - descriptor write queue of eight entries, even and odd descriptor macros
    * - ``pbuf_sched``
      - 2
      - per-queue visible counts and departure pointers, occupancy-ranked pick, descriptor fetch
@@ -100,7 +100,8 @@ Units
      - read crossbar from six slices to two ports, capture register
    * - ``pbuf_reseq``
      - 2
-     - ``RESEQ_DEPTH`` entries for cells read ahead, five-entry output skid, output register
+     - one pool of ``RESEQ_DEPTH`` + 5 entries for cells read ahead and cells waiting for the
+       output, output register
    * - ``pbuf_apb``, ``pbuf_regs``
      - 1 each
      - APB bridge on ``apb_pclk``, registers and counters on ``clk``
@@ -135,6 +136,9 @@ edge   step
 
 The latency is 11 cycles against the required 13. The write side has no register between the
 header register and the slice input register, and the read side has the capture register only.
+The required 13 cycles hold only without contention. A read lost to the other port at the joint
+claim can delay a visible cell by up to four more cycles, 15 from acceptance (finding 4 of "Egress
+ordering models").
 
 One more register stage on the read crossbar still fits within 13 and can be added if placement
 calls for it. A stage on the write side is allowed only together with a matching stage between the
@@ -180,12 +184,19 @@ written 0.
 * ``seq[0]`` selects the even or the odd macro.
 
 Both ingress ports can send a cell for one egress port with the same parity in one cycle, which
-would need two writes to one macro. Descriptors therefore pass through a short in-order write queue
-per port that retires up to one even and one odd entry per cycle. Four descriptors of a queue share
-a word, so an entry whose word is read from its macro in that cycle is held for one cycle. A queue
-counts a cell as visible only after its descriptor write has completed, so no read meets a write on
-one word. The write queue's space flag is a register and means that two more descriptors fit. No
-cell for a port is admitted while the flag of its write queue is low.
+would need two writes to one macro. Descriptors therefore pass through an in-order write queue of
+eight entries per port that retires up to one even and one odd entry per cycle. Four descriptors
+of a queue share a word.
+
+* An entry whose word is read for a head in that cycle is held for one cycle.
+* An entry whose word is read for the cell behind a head is written at once, and that read is
+  skipped. The cell behind then cannot be read ahead in that claim. Holding the write for this
+  read as well would stall a lone queue that is fed every cycle.
+* A queue counts a cell as visible only after its descriptor write has completed, so no read meets
+  a write on one word.
+* The write queue's space flag is a register. It is high when the queued descriptors and those
+  arriving at the same edge leave at least two entries free, counting no retirement. No cell for a
+  port is admitted while the flag of its write queue is low.
 
 Admission
 ---------
@@ -200,13 +211,16 @@ and a queue's cells become visible in sequence order.
 * When both ingress ports hold a cell for one queue, both are admitted only while the queue holds
   62 or fewer, and port 0's cell takes the lower sequence number.
 * A single remaining place, in a queue at 63 or in the one writable slice, goes to one port by a
-  rotating pointer that moves past the port served. Neither ingress port can then hold the other
-  off.
+  pointer that moves only on such a contest, to the port that lost it. Port 0 wins the first
+  contest after reset. Neither ingress port can then hold the other off.
 * The fill of a queue rises with each admitted cell and falls only when its head departs. A cell
   read ahead of its head frees no fill place until the head departs, and the fill then falls by
-  two.
-* A cell that cannot be admitted waits in the header register. ``in*_ready`` falls early enough
-  that the input register and the skid entry hold the cells already accepted.
+  two. The fill falls at the edge after the claim register shows the departure. Admission in that
+  cycle does not yet count the free place.
+* A cell that cannot be admitted waits in the header register. ``in*_ready`` for the next cycle
+  is high when the port is enabled and the cells in the header, skid and input registers, plus one
+  if ``in*_ready`` is high now, less one if the header cell is admitted at this edge, are at most
+  two. It therefore follows the port enable one cycle late.
 
 A queue holds at most 64 cells, the depth of its descriptor table, and sequence numbers wrap at 64.
 The rule at 63 keeps two cells of one queue from taking numbers 64 apart, which would overwrite the
@@ -219,14 +233,16 @@ The allocator decides in the cycle in which the slice input registers take the r
 register. That is cycle 2 of the cell being written and cycle 7 of the cell being read, and both
 act on the same SRAM edge.
 
-* It sees both claims and its choice of the last cycle as they are, and slice occupancies at most
-  one cycle old.
+* It sees both claims, the full flags and its own last choice as they are. Slices are ranked by
+  pairwise comparisons registered from the occupancies of the previous cycle.
 * It takes the two least-occupied slices that are neither claimed for a read nor full (256 cells).
-* Ties are broken by a rotating pointer that moves past its last choice. A fixed order would load
-  the first slices and starve the last, as the comparison in section IV.1 of "A fully
-  interconnected ATM switch, part 1" shows for its fixed polling order.
-* Two cells go to two different slices, and no write goes to a claimed slice. Reads never wait
-  for writes.
+  The full flag is exact.
+* Ties go to the first slice at or after a one-hot pointer, which starts at slice 0 and moves to
+  the slice after the last one written. A fixed order would load the first slices and starve the
+  last, as the comparison in section IV.1 of "A fully interconnected ATM switch, part 1" shows for
+  its fixed polling order.
+* Two cells go to two different slices, and no write goes to a claimed slice. Port 0's cell, when
+  admitted, takes the best slice. Reads never wait for writes.
 * The slice address is the lowest free address of the slice. The allocator keeps the two lowest
   free addresses of each slice in registers, since one slice can take writes on consecutive edges.
 * A read frees its address at the claim edge (edge 7). The same address can be written from the
@@ -240,18 +256,27 @@ Egress scheduling
 
 The scheduler of each port picks, in each cycle, the eligible queue with the highest occupancy and
 breaks ties with a rotating pointer. This is the occupancy-ranked service of "A fully
-interconnected ATM switch, part 1", section II.2, with its fixed tie order replaced. A queue is
-eligible when it holds a visible cell that is not yet picked. The exact count used for ranking is
-set by the RTL.
+interconnected ATM switch, part 1", section II.2, with its fixed tie order replaced. A queue's
+rank is its count of visible cells not yet picked (0 to 64), compared exactly between all 16
+queues. Ties go to the first queue at or after a pointer that starts at queue 0 and moves to the
+queue after each one picked.
 
 * Both table macros are read in the pick cycle, so the head descriptor and the one behind it
   arrive together.
 * The pick advances the queue's departure pointer as it fetches, so one queue can be picked on
   consecutive cycles and a lone backlogged queue runs at one cell per cycle.
-* When a claim does not read its head, the pick of that queue still in flight is cancelled, and the
-  queue picks its head again before any other queue of the port is served. Without the cancel a
-  cell would be read twice.
+* A claim that does not read its head rewinds the queue's pointer to the head, and the head is
+  picked again in the cycle in which the claim register shows the failure. No other queue is
+  picked in that cycle. A pick of the same queue made in the cycle of the failed claim is dropped,
+  and it is the only pick lost. Without the drop a cell would be read twice.
+* When picks are stopped in that cycle, or another queue already waits, the queue is marked and
+  served first when picks resume. Several marked queues go in queue order, lowest first.
+* Each queue has a read-ahead mark. It is set when the cell behind the head is read and cleared
+  only when the head is read. Every re-pick then steps over the held cell, also after a second lost
+  claim (finding 2 of "Egress ordering models").
 * While ``out_enable`` of a port is 0, the port starts no pick. Cells already picked still leave.
+  A head that lost its claim is picked again only after the port is enabled, and a cell read ahead
+  of it stays held until then.
 
 Joint claim
 -----------
@@ -263,33 +288,48 @@ a frame from its second input buffer when the head frame's output is busy.
 * When the two heads lie in different slices, both heads are read.
 * When they share a slice, the port whose cell behind its head lies in another slice reads that
   cell, and the other port reads its head.
-* When both ports, or neither, could read the cell behind, the port that lost the last conflict
-  reads its head. The other port reads the cell behind if it can, and reads nothing otherwise.
-* A port can read the cell behind only when that cell is visible, its queue holds no cell read
-  ahead already and its resequencer has a free entry. When all its entries are held, the port
-  reads no cell ahead.
+* When both ports, or neither, could read the cell behind, the port that lost the last such tie
+  reads its head. The other port reads the cell behind if it can, and reads nothing otherwise. The
+  last-loser pointer moves only when this tie rule decides. It starts at port 0, which therefore
+  keeps its head at the first tie after reset.
+* A port can read the cell behind only when its descriptor was read with the head, it lies in
+  another slice than the shared head slice, its queue has no read-ahead mark, and the cells of the
+  port waiting for their heads plus its reads ahead in the claim, slice input, SRAM and capture
+  stages are fewer than ``RESEQ_DEPTH``.
 
 A port then loses a read only when both heads and both cells behind them lie in one slice. With
 cells spread over six slices that is about (1/6)^3 = 0.46% of cycles, shared between the two ports,
-so about 0.23% per port under uniform load. The required goal is at least 99% of cycles. If the
-measured figure misses it, the allocator can also avoid the slice of a cell's predecessor in its
-queue.
+so about 0.23% per port under uniform load. A read ahead also costs a claim slot when the next pick
+is of the same queue, because that pick is dropped (finding 3 of "Egress ordering models"). We
+accept that cost. The required goal is at least 99% of cycles. The workload run gives 99.50%, and
+the allocator does not need to avoid the slice of a cell's predecessor in its queue.
 
 Resequencer and output skid
 ---------------------------
 
-``pbuf_reseq`` holds the cells read ahead of their heads, at most ``RESEQ_DEPTH`` per port and one
-per queue. A cell in order passes to the output register, and a held cell follows its head.
+``pbuf_reseq`` holds one pool of ``RESEQ_DEPTH`` + 5 entries per port behind the output register.
+An entry holds a cell read ahead of its head or a cell in order that waits for the output
+register, and a cell in order may take any free entry. At most ``RESEQ_DEPTH`` entries hold cells
+read ahead, one per queue. Cells in order leave oldest first. A head and the held cell it releases
+join that order in the same cycle, head first, and a cell read ahead always arrives before its head.
 
-The output skid has five entries per port. ``out*_ready`` enters a register before it stops picks,
-so when it is low at edge t the picks of edges t-4 to t are still in flight, one each in the table
-read, claim, slice input, SRAM and capture stages. Picks stop while the cells held in the skid and
-the resequencer plus the reads in flight would exceed their entries.
+A separate five-entry skid beside ``RESEQ_DEPTH`` resequencer entries, as first planned,
+overflows (finding 1 of "Egress ordering models"). Its stop of picks counted the resequencer's
+entries as room, but with ``out*_ready`` low and no conflicts every read is in order and needs the
+skid. At depth 4 the port could take nine cells against five entries. Five skid entries also miss
+one read in flight. ``out*_ready`` reaches the pick only through the registered count of held
+entries, so six reads can be past the pick when it falls: the pick of that cycle and the fetch,
+claim, slice input, SRAM and capture stages. With one pool the count is exact.
 
-Each read ahead leaves one cell of backlog behind it, which the skid carries, so the output keeps
+* Picks stop unless the held entries, the reads in the fetch, claim, slice input, SRAM and capture
+  stages and one more stay within ``RESEQ_DEPTH`` + 5. Every term comes from a register.
+* Six entries cover the reads in flight, which leaves ``RESEQ_DEPTH`` - 1 entries for backlog.
+* The pool gives no back-pressure, and an arrival must never find it full.
+
+Each read ahead leaves one cell of backlog behind it, which the pool carries, so the output keeps
 sending a cell per cycle. A held entry waits only for the re-pick of its head, a few cycles. The
-depth from 3 to 6 therefore changes size and not throughput, which the testbench shows at depths
-3 and 6.
+depth from 3 to 6 therefore changes size and not throughput. The workload run gives 99.40% at
+depth 3 and 99.47% at depth 6.
 
 Stated consequences
 -------------------
@@ -306,14 +346,33 @@ Two consequences of the required service are stated here and tested, not designe
 Model checking
 --------------
 
-The ordering protocol of the egress side is model-checked in Murphi before its RTL is written. It
-covers the pick with its cancel, the joint claim, the read ahead, the resequencer, the skid and the
-stop of picks. The models use two egress ports, two slices and two queues per port, the smallest
-size at which claims collide, and check order, loss, duplication, slice and entry ownership, skid
-bounds and deadlock. ``make model`` runs them outside CI.
+The ordering protocol of the egress side is model-checked in Murphi, as set out in "Egress
+ordering models". One model steps the clock and the other passes the units' messages in any order
+and after any delay. Both follow egress port 0 in full against a port 1 that may present any claim,
+with two slices and two queues, and check order, loss, duplication, slice and entry ownership,
+skid bounds and progress. Each runs at depth 2 and at depth 1. All four runs pass, the largest with
+3.5 million states in 94 s. ``make model`` runs them outside CI, and ``model/run planted`` checks
+that copies with planted faults fail.
 
-The state counts, run times, what the models leave out and the decisions they settle are added
-here when the models have run.
+The models leave out ingress, the allocator, slice writes, the descriptor write queue and its hold,
+data, ``eop``, ``out_enable``, resets, the sequence wrap and the queue limit. The message model
+picks any eligible queue instead of ranking.
+
+The decisions they settle are stated above: the drop of a pick after a failed claim, the rewind and
+re-pick, the read-ahead mark, the conditions of a read ahead, the ranking and the order in which a
+head and its held cell leave. The RTL differs from the models in three points.
+
+* The models move the last-loser pointer whenever the heads share a slice, and the RTL only when
+  the tie rule decides. In the RTL a port never loses two ties in a row.
+* The models rank several queues waiting for a re-pick by occupancy, and the RTL serves them in
+  queue order.
+* The models in ``make model`` check separate credits for the output register and skid. Copies
+  with the pool of the RTL passed in 9 and 11 minutes, which is over the run limit of
+  ``make model``. They check the count of entries and not the order of cells within the pool.
+
+Of the four findings, the skid overflow and the read-ahead mark are fixed as described above, the
+claim slot lost after a read ahead is accepted, and the latency under contention is stated with
+the pipeline.
 
 Clocks, resets and test
 -----------------------
@@ -333,10 +392,10 @@ paths are constrained to one core period. A reset of either side leaves no half-
   end at once with ``apb_pslverr``. During an APB reset the core keeps moving cells with its present
   configuration. The interface specification gives each domain's reset at the ports.
 
-Clock gates sit behind ``pbuf_clock_gate`` on the slice input data registers, the resequencer and
-skid entries, the ingress skid entries and the configuration registers. ``scan_en`` drives their
-test enable. Each gate's enable includes the synchronized reset, so gated registers take their
-reset values while the reset is held.
+Clock gates sit behind ``pbuf_clock_gate`` on the slice input data registers, the resequencer
+entries, the input, skid and header registers of the ingress ports and the configuration
+registers. ``scan_en`` drives their test enable. Each gate's enable includes the synchronized
+reset, so gated registers take their reset values while the reset is held.
 
 All flip-flops except those of the two reset synchronizers are scanned. Chains 0 to 6 run on
 ``clk`` and chain 7 on ``apb_pclk``, so no chain changes clock, and no chain ends on the first stage
@@ -459,9 +518,10 @@ total                                                       12,490      47,500
 * Buffering brings the total to about 54,000 cells, 12,500 of them scan flip-flops.
 * One step of ``RESEQ_DEPTH`` adds one 262-bit entry per port and its select, about 1,300 cells.
   Depth 3 gives about 52,700 by this estimate, so no depth in the range reaches 50,000.
-* After the first synthesis we set the depth within 3 to 6 to come nearest 50,000. If the count is
-  still off at the end of the range, the planned size is corrected here. The design is neither
-  padded nor cut.
+* The first synthesis (r01) gave 48,170 to 51,303 cells over depths 3 to 6, about 1,100 cells per
+  step, less than estimated because the resequencer and the skid share one pool. Depth 5 comes
+  nearest 50,000, with 50,419 cells, so ``RESEQ_DEPTH`` is 5. The design is neither padded nor
+  cut.
 
 Outline
 ~~~~~~~
@@ -562,8 +622,8 @@ Figures fixed later
 ======================== ==========================================
 figure                   value
 ======================== ==========================================
-cell count               measured at the first synthesis
-``RESEQ_DEPTH``          set at the first synthesis, within 3 to 6
+cell count               50,419 at the first synthesis (r01)
+``RESEQ_DEPTH``          5, from the first synthesis (r01)
 outline                  fixed at RTL freeze from the synthesis area
 RTL freeze commit        recorded at RTL freeze
 ======================== ==========================================
