@@ -45,6 +45,13 @@ model:
 early: $(BUILD)/flow/place.def
 	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
+# WHOLE SIGN-OFF
+# Every result from the synthesized netlist to the merged GDS, the project's own checks on the
+# final netlist, and the sign-off command.
+signoff: final
+	$(MAKE) checks NETLIST_FINAL=$(BUILD)/flow/final.v SCAN_CHAINS=$(BUILD)/flow/scan_chains_tree.txt
+	signoff run $(CONFIG) -j $(THREADS)
+
 # CONTINUOUS INTEGRATION
 ci: bench mutants place place-constraints place-constraints-selftest place-check place-check-selftest early equiv checks checks-selftest depth
 

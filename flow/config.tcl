@@ -5,6 +5,7 @@ set platform_dir  $flow_home/platforms/asap7
 set build_dir     [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist_file  [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/aosta_pbuf.v"}]
 set sdc_file      [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
 set thread_count  8
 
 # LIBRARIES
@@ -42,15 +43,22 @@ set strap6_width   0.288
 set strap6_spacing 0.096
 set strap6_pitch   5.4
 set strap6_offset  0.513
+set strap7_width   0.544
+set strap7_spacing 1.0
+set strap7_pitch   10.8
+set strap7_offset  4.0
 set pin_strap_clearance 1.5         ;# um from a macro pin edge to the nearest M5 strap
 # Position of the macro pins between M5 tracks, in pitches. The slices' pins sit on a
 # track, where the vias into them land. The register file leaves M4 open between
 # its pins and its supply bars, and a via there reaches the bars, so its pins sit
 # between tracks and are entered on M4 from the channel.
 set pin_track_phase [dict create fakeram7_256x256 0.0 fakeregfile_128x64 0.5]
-set mesh_width     1.6
+# The mesh carries the current from the bumps to the macros between them. With 1.6 um
+# straps at a 10.8 um pitch the table macros at the south edge dropped 2.63% (r07).
+# 2.0 um is the widest strap that M8 and M9 allow.
+set mesh_width     2.0
 set mesh_spacing   1.6
-set mesh_pitch     10.8
+set mesh_pitch     7.2
 set mesh_offset    2.0
 # pdngen packs cuts at the LEF's least spacing (34 nm on V6), which the DRC deck
 # rejects: V6 and V7 cuts need 45 nm and V8 cuts more.
@@ -77,6 +85,7 @@ set scan_chains_core   7            ;# chains 0 to 6 on clk, chain 7 on apb_pclk
 set scan_core_clock    clk
 set scan_apb_clock     apb_pclk
 set scan_enable_port   scan_en
+set port_buffer        BUFx2_ASAP7_75t_R
 # A chain must not end on the first flop of a synchronizer: its output would
 # time against scan_out as a crossing.
 set scan_sync_first    {*_sync.meta*}
@@ -89,14 +98,23 @@ set place_seed         1
 set setup_margin       0.0          ;# ps
 
 # CLOCK TREE
-set stages_with_tree     {cts route eco}
+set stages_with_tree     {cts route final eco}
 set macro_clock_pins     {clk wclk rclk}
 set cts_root_buffer      BUFx12_ASAP7_75t_R
 set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set macro_clock_buffer   BUFx8_ASAP7_75t_R
 set cts_cluster_size     24
 set cts_cluster_diameter 40         ;# um
+set macro_clock_lead     25.0       ;# ps, macro clock pin ahead of its input registers
+set macro_clock_buffer_delay 30.0   ;# ps, the macro clock buffer at SS
+set macro_clock_reach    60.0       ;# um, from the macro clock pin to its tap
 set hold_margin          5.0        ;# ps, on top of the 8 ps hold uncertainty
+
+# FINAL
+set final_setup_margin   12.0       ;# ps, setup repair on extracted wires; the reroute took 7 ps (r11)
+set final_hold_margin    8.0        ;# ps, sign-off read hold 2.4 ps below the flow (r12)
+set final_slew_margin    10         ;# percent of the slew limits, repair on extracted wires
+set final_neighbourhood  1.0        ;# um round a changed cell whose nets are routed again
 
 # ECO
 # The kit update writes an updated copy of the platform and its list of banned cells.

@@ -9,11 +9,11 @@ set_routing_layers -signal $route_min-$route_max -clock $clock_min-$route_max
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS
-# The macros leave the clock net while the tree is built. Each then gets a buffer
-# of its own, fed from two levels above the leaf buffer nearest its clock pin, so
-# it is clocked one buffer earlier than its input registers: the macro inputs gain
-# that much hold margin and the read path that much time. A clock pin of a macro
-# loads as much as 50 flops, which is why it is not hung on a tree net directly.
+# The macros leave the clock net while the tree is built. Each then gets a buffer of
+# its own, hung on the tree net that brings its clock pin about one buffer level
+# ahead of the registers that feed its inputs: the macro inputs gain that much hold
+# margin and the read path that much time. A macro clock pin loads as much as 50
+# flops, which is why it is not hung on a tree net directly.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -31,6 +31,9 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+# A bound on skew (20 ps in r06) cost 7,456 hold buffers and 13 ps of setup, so the
+# tree builder keeps its own balance. The port registers stayed within 35 ps of the
+# mean, inside the 5% of the period that the port budgets allow.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter
@@ -55,6 +58,35 @@ proc is_repair_buffer {inst} {
   return [expr {![is_tree_buffer $inst] && ([string match BUF* $master] || [string match HB* $master])}]
 }
 
+# late rising arrival at a pin, in ps
+proc late_arrival {pin_name} {
+  set time [get_property [get_pins $pin_name] arrival_max_rise]
+  return [expr {[string is double -strict $time] ? $time : ""}]
+}
+
+# Mean clock arrival of the registers that feed a macro's inputs.
+proc feeder_arrival {inst} {
+  set times {}
+  set macro [get_cells [$inst getName]]
+  foreach feeder [get_fanin -to [get_pins -of_objects $macro -filter "direction == input"] -startpoints_only -only_cells] {
+    set name [get_full_name $feeder]
+    if {$name eq "" || $name eq [get_full_name $macro]} continue
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {[llength $clock_pin]} {
+      set time [late_arrival [get_full_name $clock_pin]]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Ungated tree nets and the late arrival at their driver's output. A net behind a
+# clock gate would gate the macro too.
 proc ungated {net root_net} {
   while {$net ne $root_net} {
     set driver [driver_of $net]
@@ -66,66 +98,88 @@ proc ungated {net root_net} {
   return 1
 }
 
-# Leaf buffers of the ungated tree: they drive register clock pins, and their
-# input comes from another tree buffer, not from a clock gate.
-proc leaf_candidates {root_net} {
-  set leaves {}
+proc tree_taps {root_net} {
+  set taps {}
   foreach net [[ord::get_db_block] getNets] {
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]] || ![ungated $net $root_net]} {
       continue
     }
-    set input_net [[[$driver getInst] findITerm A] getNet]
-    if {![ungated $input_net $root_net]} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK" && [[$load getInst] findITerm SI] ne "NULL"} {
-        lappend leaves [$driver getInst] $input_net
-        break
-      }
+    set time [late_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$time ne ""} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend taps [list $net $time $x $y]
     }
   }
-  return $leaves
+  return $taps
 }
 
 set root_net [[$block findBTerm $scan_core_clock] getNet]
-set leaves [leaf_candidates $root_net]
-if {[llength $leaves] == 0} {
-  error "no leaf buffer found on $scan_core_clock"
+estimate_parasitics -placement
+set taps [tree_taps $root_net]
+if {[llength $taps] == 0} {
+  error "no ungated tree buffer found on $scan_core_clock"
 }
 
-proc upper_net {net} {
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
-    return $net
+# The tap is the tree net, within reach of the pin, whose arrival plus the macro
+# buffer's delay comes nearest to the feeders' mean less the lead. The first pass
+# takes a nominal buffer delay, the second the delay that the first one measured.
+# A tap that leaves the macro later than aimed costs twice, because the macro
+# inputs need hold margin more than the write path needs time.
+proc best_tap {taps x y target} {
+  global dbu macro_clock_reach
+  set best ""
+  set best_error 1e30
+  foreach tap $taps {
+    lassign $tap net time tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $macro_clock_reach * $dbu} continue
+    set late [expr {$time > $target ? 2.0 : 1.0}]
+    set error [expr {$late * abs($time - $target) + 0.05 * $distance / $dbu}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best [list $net $time]
+    }
   }
-  return [[[$driver getInst] findITerm A] getNet]
+  return $best
 }
 
 set buffer_master [$db findMaster $macro_clock_buffer]
+set macro_taps {}
 foreach {inst iterms} $macro_clocks {
   lassign [[lindex $iterms 0] getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach {leaf input_net} $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $input_net
-    }
+  set feeders [feeder_arrival $inst]
+  set target [expr {$feeders eq "" ? 0.0 : $feeders - $macro_clock_lead - $macro_clock_buffer_delay}]
+  set tap [best_tap $taps $x $y $target]
+  if {$tap eq ""} {
+    error "no ungated clock net within $macro_clock_reach um of [$inst getName]"
   }
   set name "macro_clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
   set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
-  [$buffer findITerm A] connect [upper_net $best]
+  [$buffer findITerm A] connect [lindex $tap 0]
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
+  lappend macro_taps [list [$inst getName] $buffer $feeders $x $y]
+}
+
+estimate_parasitics -placement
+foreach entry $macro_taps {
+  lassign $entry name buffer feeders x y
+  if {$feeders eq ""} continue
+  set input_time [late_arrival "[$buffer getName]/A"]
+  set output_time [late_arrival "[$buffer getName]/Y"]
+  set target [expr {$feeders - $macro_clock_lead - ($output_time - $input_time)}]
+  set tap [best_tap $taps $x $y $target]
+  set input [$buffer findITerm A]
+  if {[lindex $tap 0] ne [$input getNet]} {
+    $input disconnect
+    $input connect [lindex $tap 0]
+  }
 }
 global_connect
 detailed_placement
@@ -176,7 +230,8 @@ foreach line [split [string trim [read $chain_file]] "\n"] {
 }
 close $chain_file
 
-set chain_file [open $build_dir/scan_chains.txt w]
+# The placed netlist keeps the stitched order, so the new order goes to a file of its own.
+set chain_file [open $build_dir/scan_chains_tree.txt w]
 dict for {index flops} $chains {
   set flops [move_sync_off_end [chain_order $flops]]
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -206,12 +261,28 @@ dict for {index flops} $chains {
 }
 close $chain_file
 
+# PORT BUFFERS
+# This runs after the chains are stitched again, because restitching takes the buffers
+# off the scan ports.
+puts "port buffers added: [buffer_bare_ports port]"
+global_connect
+detailed_placement
+
 # PORT BUDGETS BEHIND THE TREE
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $build_dir/reports/cts_skew.rpt
+set report [open $build_dir/reports/cts_skew.rpt a]
+puts $report "\nmacro clock pin, tap net, feeders' late arrival (ps), macro pin late arrival (ps)"
+foreach entry $macro_taps {
+  lassign $entry name buffer feeders
+  set pins [lmap pin $macro_clock_pins {expr {[llength [get_pins -quiet $name/$pin]] ? "$name/$pin" : [continue]}}]
+  puts $report [format "%-45s %-28s %7s %7.1f" $name [[[$buffer findITerm A] getNet] getName] \
+    [expr {$feeders eq "" ? "-" : [format %.1f $feeders]}] [late_arrival [lindex $pins 0]]]
+}
+close $report
 
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin

@@ -13,7 +13,7 @@ foreach line [split [read $banned_file] "\n"] {
 }
 close $banned_file
 
-load_stage route {slow fast}
+load_stage final {slow fast}
 set_dont_use $banned_patterns
 
 set block [ord::get_db_block]
@@ -75,10 +75,7 @@ proc replacement_of {master} {
 # Fillers go first, so that the larger cells find room.
 remove_fillers
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [snapshot_instances]
 
 set missing {}
 set resized 0
@@ -104,70 +101,13 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Cells that the ECO did not touch stay where they are.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+place_changed $before
 global_route -end_incremental
 
 # REROUTE WHAT CHANGED
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend changed $inst
-  }
-}
-# Wires of untouched neighbours can cover the pins of a cell that moved in beside
-# them, so the nets of every cell within a few sites of a changed one go too.
-set bin_size [expr {$eco_neighbourhood * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict lappend bins "[expr {$x / $bin_size}],[expr {$y / $bin_size}]" $inst
-}
-set touched [dict create]
-foreach inst $changed {
-  lassign [$inst getLocation] x y
-  set bin_x [expr {$x / $bin_size}]
-  set bin_y [expr {$y / $bin_size}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr {$bin_x + $dx}],[expr {$bin_y + $dy}]"
-      if {[dict exists $bins $key]} {
-        foreach neighbour [dict get $bins $key] {
-          dict set touched [$neighbour getName] $neighbour
-        }
-      }
-    }
-  }
-}
-set nets [dict create]
-dict for {name inst} $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-detailed_route -bottom_routing_layer $route_min -top_routing_layer $route_max \
-  -output_drc $build_dir/reports/eco_drc.rpt
+set changed [changed_instances $before]
+set rerouted [unroute_around $changed $eco_neighbourhood]
+route_until_clean $build_dir/reports/eco_drc.rpt
 
 filler_placement $fill_cells
 global_connect
@@ -175,7 +115,7 @@ global_connect
 set report [open $build_dir/reports/eco.rpt w]
 puts $report "banned cells resized: $resized"
 puts $report "instances changed or added: [llength $changed]"
-puts $report "nets rerouted: [dict size $nets]"
+puts $report "nets rerouted: $rerouted"
 close $report
 
 save_stage eco

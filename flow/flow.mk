@@ -5,12 +5,13 @@
 FLOW_BUILD ?= build/flow
 NETLIST    ?= build/synth/aosta_pbuf.v
 FLOW_SDC   ?= constraints/func.sdc
-export FLOW_BUILD NETLIST FLOW_SDC
+SHIFT_SDC  ?= constraints/shift.sdc
+export FLOW_BUILD NETLIST FLOW_SDC SHIFT_SDC
 
 FLOW_SETTINGS := flow/config.tcl flow/setup.tcl
 FLOW_PLACED   := $(FLOW_BUILD)/place.def $(FLOW_BUILD)/scan_swap.def $(FLOW_BUILD)/reports/place_timing.rpt
 
-.PHONY: place-constraints place-constraints-selftest floorplan place place-check place-check-selftest place-picture cts route eco clean-flow
+.PHONY: place-constraints place-constraints-selftest floorplan place place-check place-check-selftest place-picture cts route final clock-report eco clean-flow
 
 floorplan: $(FLOW_BUILD)/scan_swap.def
 place: $(FLOW_PLACED)
@@ -25,7 +26,8 @@ $(FLOW_BUILD)/scan_stitch.odb:  flow/scan_stitch.tcl $(FLOW_BUILD)/place_global.
 $(FLOW_BUILD)/place.odb:        flow/place.tcl $(FLOW_BUILD)/scan_stitch.odb
 $(FLOW_BUILD)/cts.odb:          flow/cts.tcl $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/route.odb:        flow/route.tcl $(FLOW_BUILD)/cts.odb
-$(FLOW_BUILD)/eco.odb:          flow/eco.tcl $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/final.odb:        flow/final.tcl $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/eco.odb:          flow/eco.tcl $(FLOW_BUILD)/final.odb
 
 $(FLOW_BUILD)/%.odb:
 	$(if $(PNR_CMD),,$(error PNR_CMD is not set: include tools/tools.mk first))
@@ -46,7 +48,7 @@ $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb flow/write_def.tcl
 $(FLOW_BUILD)/reports/%_timing.rpt: $(FLOW_BUILD)/%.odb flow/report.tcl
 	REPORT_STAGE=$* $(PNR_CMD) flow/report.tcl > $(FLOW_BUILD)/logs/$*_report.log 2>&1 || \
 	  { tail -n 30 $(FLOW_BUILD)/logs/$*_report.log; exit 1; }
-	@head -n 2 $@
+	@head -n 4 $@
 
 # CHECKS AND PICTURE
 place-check: $(FLOW_BUILD)/place.def $(FLOW_BUILD)/scan_swap.def
@@ -67,6 +69,28 @@ place-picture: $(FLOW_BUILD)/place.def
 
 cts: $(FLOW_BUILD)/cts.def $(FLOW_BUILD)/reports/cts_timing.rpt
 route: $(FLOW_BUILD)/route.def $(FLOW_BUILD)/reports/route_timing.rpt
+final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_timing.rpt \
+       $(FLOW_BUILD)/reports/final_shift_timing.rpt clock-report
+
+# GDS, MERGED WITH THE CELLS' LAYOUTS
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def scripts/merge_gds.sh
+	scripts/merge_gds.sh $< $@
+
+# SHIFT-MODE TIMING OF THE FINAL LAYOUT
+$(FLOW_BUILD)/reports/final_shift_timing.rpt: $(FLOW_BUILD)/final.odb flow/report.tcl $(SHIFT_SDC)
+	REPORT_STAGE=final REPORT_NAME=final_shift_timing FLOW_SDC=$(SHIFT_SDC) $(PNR_CMD) flow/report.tcl \
+	  > $(FLOW_BUILD)/logs/final_shift_report.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/final_shift_report.log; exit 1; }
+	@head -n 4 $@
+
+# CLOCK TREE, ONE CORNER A SESSION
+CLOCK_STAGE ?= final
+clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb scripts/clock_report.tcl
+	@for corner in slow typical fast; do \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(PNR_CMD) scripts/clock_report.tcl \
+	    > $(FLOW_BUILD)/logs/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 || \
+	    { tail -n 20 $(FLOW_BUILD)/logs/clock_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	  cat $(FLOW_BUILD)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt; \
+	done
 eco: $(FLOW_BUILD)/eco.def
 
 clean-flow:

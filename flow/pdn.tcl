@@ -9,16 +9,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 whose M9 straps
-# are the block's supply pins. M7 carries only the via stacks from M5 to M8.
+# Rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 whose M9 straps
+# are the block's supply pins. A stack from M5 straight to M8 leaves M6 landing pads
+# as tall as the M8 strap, and M6 may be at most 0.64 um wide across its direction,
+# so M7 straps take the current from M6 up to M8.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap5_width -spacing $strap5_spacing -pitch $strap5_pitch -offset $strap5_offset
 add_pdn_stripe -grid core -layer M6 -width $strap6_width -spacing $strap6_spacing -pitch $strap6_pitch -offset $strap6_offset
+add_pdn_stripe -grid core -layer M7 -width $strap7_width -spacing $strap7_spacing -pitch $strap7_pitch -offset $strap7_offset
 
-# Each M8 strap lies in the gap between two M6 pairs, so the M6 landing pads of the
-# M5 to M8 stacks never touch an M6 strap of the other net.
+# Each M8 strap lies in the gap between two M6 pairs.
 set mesh8_offset [expr {$strap6_offset + 2 * $strap6_width + $strap6_spacing + ($strap6_pitch - 2 * $strap6_width - $strap6_spacing - $mesh_width) / 2}]
 set mesh8_spacing [expr {$strap6_pitch - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh8_spacing -pitch [expr {2 * $strap6_pitch}] -offset $mesh8_offset
@@ -27,7 +29,8 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_v6v7
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_v6v7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_v6v7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_v8
 
 # MACRO GRID

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "place"}]
-set routed [expr {$stage in {route eco}}]
+set routed [expr {$stage in {route final eco}}]
 if {$stage eq "eco"} {
   set platform_dir $eco_platform_dir
 }
@@ -10,12 +10,12 @@ load_stage $stage $corners
 
 set_routing_layers -signal $route_min-$route_max -clock $clock_min-$route_max
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_wires ${stage}_[file rootname [file tail $sdc_file]]
 } else {
   estimate_parasitics -placement
 }
 
-set report_file $build_dir/reports/${stage}_timing.rpt
+set report_file $build_dir/reports/[expr {[info exists ::env(REPORT_NAME)] ? $::env(REPORT_NAME) : "${stage}_timing"}].rpt
 
 # TIMING
 report_worst_slack -max -digits 1 > $report_file

@@ -11,15 +11,18 @@ estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
 global_route -start_incremental
+# scan_en is held by case analysis, and repair passes over a held net, so its buffer
+# tree is repaired with the enable free.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer $route_min -top_routing_layer $route_max \
-  -output_drc $build_dir/reports/route_drc.rpt
+route_until_clean $build_dir/reports/route_drc.rpt
 
 # FILL
 filler_placement $fill_cells

@@ -22,7 +22,7 @@ proc liberty_files {corner} {
 # Placement times setup at the slow corner alone. From the clock tree on, the fast
 # corner is loaded too, for hold.
 proc read_libraries {{corners {slow}}} {
-  set kit_corner [dict create slow SS fast FF]
+  set kit_corner [dict create slow SS typical TT fast FF]
   if {[llength $corners] > 1} {
     define_corners {*}$corners
     foreach corner $corners {
@@ -78,6 +78,197 @@ proc load_stage {stage {corners {slow}}} {
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+}
+
+# Extracted wires reach the timer through a SPEF file, which every tool set reads.
+proc extract_wires {name} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_spef $build_dir/$name.spef
+}
+
+# Both modes at both corners, for hold repair after routing. Shift mode gets scenes of
+# its own from the libraries already read.
+proc load_stage_modes {stage} {
+  global build_dir sdc_file shift_sdc_file dont_use_cells
+  read_libraries {slow fast}
+  read_db $build_dir/$stage.odb
+  set ::clock_tree_built 1
+  set_rc
+  read_sdc -mode func $sdc_file
+  read_sdc -mode shift $shift_sdc_file
+  define_scene shift_slow -mode shift -liberty [liberty_files SS]
+  define_scene shift_fast -mode shift -liberty [liberty_files FF]
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_dont_use $dont_use_cells
+}
+
+# Nets of every instance that was added, resized or moved since the snapshot, and of
+# its neighbours, lose their wires. Wires of an untouched neighbour can cover the pins
+# of a cell that moved in beside it.
+proc snapshot_instances {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $snapshot
+}
+
+proc changed_instances {snapshot} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+proc unroute_around {changed neighbourhood} {
+  set block [ord::get_db_block]
+  set bin_size [expr {int($neighbourhood * [$block getDbUnitsPerMicron])}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict lappend bins "[expr {$x / $bin_size}],[expr {$y / $bin_size}]" $inst
+  }
+  set touched [dict create]
+  foreach inst $changed {
+    lassign [$inst getLocation] x y
+    set bin_x [expr {$x / $bin_size}]
+    set bin_y [expr {$y / $bin_size}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$bin_x + $dx}],[expr {$bin_y + $dy}]"
+        if {[dict exists $bins $key]} {
+          foreach neighbour [dict get $bins $key] {
+            dict set touched [$neighbour getName] $neighbour
+          }
+        }
+      }
+    }
+  }
+  set nets [dict create]
+  dict for {name inst} $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $nets]
+}
+
+# Only new and resized cells move; the rest keep their places.
+proc place_changed {snapshot} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# A detailed route can stop with markers left after its rounds; the next call goes
+# on from there.
+proc route_until_clean {report_file} {
+  global route_min route_max
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    detailed_route -bottom_routing_layer $route_min -top_routing_layer $route_max -output_drc $report_file
+    set markers 0
+    set handle [open $report_file]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      }
+    }
+    close $handle
+    puts "detailed route pass $pass left $markers markers"
+    if {$markers == 0} {
+      return
+    }
+  }
+  error "detailed route left $markers markers after three calls"
+}
+
+# A port that switches may meet a buffer, an inverter or a register's data pin, never
+# other logic; sign-off counts a register's reset pin and a register that drives an
+# output as logic (r14). Clocks are left to the tree, and outputs driven by a tie cell
+# never switch.
+proc shields_port {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set name [$master getName]
+  if {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name] || [$master isBlock]} {
+    return 1
+  }
+  return [expr {[$iterm isInputSignal] && [$master findMTerm CLK] ne "NULL" && [[$iterm getMTerm] getName] in {D SI}}]
+}
+
+proc buffer_bare_ports {prefix} {
+  global port_buffer clock_port scan_apb_clock
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $port_buffer]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || $name in [list $clock_port $scan_apb_clock] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set bare 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {![shields_port $iterm]} {
+        set bare 1
+      }
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set bare [expr {$driver ne "" && ![shields_port $driver]
+                      && ![string match TIE* [[[$driver getInst] getMaster] getName]]}]
+    }
+    if {!$bare} {
+      continue
+    }
+    incr added
+    set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$added]
+    set inner [odb::dbNet_create $block ${prefix}_net_$added]
+    # The port keeps its net and name, and the logic moves to the new net.
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  return $added
 }
 
 proc save_stage {stage} {

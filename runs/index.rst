@@ -59,3 +59,113 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - not run
      - 7,583 (synthesis)
      - :doc:`r04_depth5_placement`
+   * - r05
+     - depth 5, before the reseq reset fix
+     - final (routed, GDS)
+     - +27.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 9,714 (layout)
+     - :doc:`r05_routed_layouts`
+   * - r06
+     - depth 5, 50,559 cells
+     - final
+     - -12.9
+     - -2,746
+     - +1.7
+     - 0
+     - 95
+     - 10,055 (layout)
+     - :doc:`r05_routed_layouts`
+   * - r07
+     - depth 5, 50,559 cells
+     - final, whole sign-off
+     - +33.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 9,961 (layout)
+     - :doc:`r07_first_signoff`
+   * - r08
+     - depth 5, 50,559 cells
+     - final
+     - +35.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 9,909 (layout)
+     - :doc:`r05_routed_layouts`
+   * - r09
+     - depth 5, 50,559 cells
+     - final
+     - -2.0
+     - -8.9
+     - +9.4
+     - 0
+     - 0
+     - 9,828 (layout)
+     - :doc:`r09_signoff_fixes`
+   * - r10
+     - depth 5, 50,559 cells
+     - final (r09 to route)
+     - -5.6
+     - -69.8
+     - +9.4
+     - 0
+     - 0
+     - not read
+     - :doc:`r09_signoff_fixes`
+   * - r11
+     - depth 5, 50,559 cells
+     - final (r09 to route)
+     - -1.9
+     - -2.1
+     - +9.4
+     - 0
+     - 0
+     - not read
+     - :doc:`r09_signoff_fixes`
+   * - r12
+     - depth 5, 50,559 cells
+     - final, part of sign-off
+     - +6.8
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 9,809 (layout)
+     - :doc:`r09_signoff_fixes`
+   * - r13
+     - depth 5, 50,559 cells
+     - final
+     - +6.8
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 9,809 (layout)
+     - :doc:`r09_signoff_fixes`
+   * - r14
+     - depth 5, 50,559 cells
+     - final, part of sign-off
+     - +13.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,844 (layout)
+     - :doc:`r09_signoff_fixes`
+   * - r15
+     - depth 5, 50,559 cells
+     - final, part of sign-off
+     - +9.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9,883 (layout)
+     - :doc:`r09_signoff_fixes`
