@@ -25,8 +25,13 @@ module aosta_pbuf_tb;
   localparam int    HELD_OUTSIDE_MAX = 24;     // cells of one port out of the slices: skid, resequencer, reads
   localparam int    RESEQ_MAX        = 6;      // top of the resequencer depth range
   localparam int    MAX_ERRORS       = 20;
+  localparam int    ERROR_GRACE      = 200;    // cycles a failing run goes on, to show what follows
   localparam real   APB_PERIOD_NS    = 10.0;
   localparam real   APB_PHASE_NS     = 3.7;    // keeps the two clocks' edges apart at the start
+
+  // Edges from the rise of rst_n to the sample at which in_ready is first seen high. The core leaves
+  // reset at the second edge and the ready registers load at the third, so a cell can move at the fourth.
+  localparam int    READY_EDGE       = 3;
 
   // queue choice of the generators
   localparam int PICK_ANY    = 0;
@@ -137,13 +142,15 @@ module aosta_pbuf_tb;
   );
 
   // ERRORS AND VERDICT
-  int    errors;
-  string first_error;
+  int     errors;
+  string  first_error;
+  longint first_error_cycle;
 
   function automatic void fail(string why);
     errors++;
     if (errors == 1) begin
       first_error = why;
+      first_error_cycle = cycle;
     end
     if (errors <= MAX_ERRORS) begin
       $display("ERROR cycle %0d: %s", cycle, why);
@@ -263,12 +270,30 @@ module aosta_pbuf_tb;
   endtask
 
   // WATCHDOG
+  // A run ends soon after its first error, and a run that takes about twice its usual length is stuck.
   always @(posedge clk) begin
+    if (errors > 0 && cycle > first_error_cycle + ERROR_GRACE) begin
+      end_run();
+    end
     if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       end_run();
     end
   end
+
+  function automatic longint watchdog_for(string name);
+    case (name)
+      "conflicts":   return 50000;
+      "full_buffer": return 30000;
+      "registers":   return 30000;
+      "workload":    return 12000;
+      "stalls":      return 12000;
+      "egress_stall": return 9000;
+      "apb_reset":   return 6000;
+      "same_queue":  return 6000;
+      default:       return 8000;
+    endcase
+  endfunction
 
   // CORE RESET
   // The buffer discards its cells and its counters restart, so the model does the same.
@@ -664,21 +689,33 @@ module aosta_pbuf_tb;
     cycles(7);
     #(0.4 * half_period);
     rst_n = 1'b1;
-    wait_ready_after_reset("power-up");
+    check_ready_edge("power-up");
 
     // the APB bridge sees the core leave reset through its own synchronizer
     apb_cycles(4);
   endtask
 
-  task automatic wait_ready_after_reset(string where);
-    int waited;
-    waited = 0;
-    while (in_ready !== 2'b11 && waited < 40) begin
-      cycles(1);
-      waited++;
+  // Samples both ingress ready pins between the edges that follow the rise of rst_n.
+  task automatic check_ready_edge(string where);
+    int rise [2];
+    int edges;
+    rise = '{-1, -1};
+    edges = 0;
+    while (edges < READY_EDGE + 4 && (rise[0] < 0 || rise[1] < 0)) begin
+      @(posedge clk);
+      edges++;
+      @(negedge clk);
+      for (int p = 0; p < 2; p++) begin
+        if (rise[p] < 0 && in_ready[p] === 1'b1) begin
+          rise[p] = edges;
+        end
+      end
     end
-    if (in_ready !== 2'b11) begin
-      fail($sformatf("%s: in_ready %b 40 cycles after reset", where, in_ready));
+    for (int p = 0; p < 2; p++) begin
+      if (rise[p] != READY_EDGE) begin
+        fail($sformatf("%s: in%0d_ready rose after edge %0d from the reset release, expected edge %0d", where, p,
+                       rise[p], READY_EDGE));
+      end
     end
   endtask
 
@@ -828,13 +865,18 @@ module aosta_pbuf_tb;
   endtask
 
   // SLICE STEERING
-  // With both egress ports stalled and their skids full, no read happens, so a single cell goes to a
-  // least-occupied slice. The bench follows the slice counts over APB to place chosen cells.
+  // With both egress ports stalled and their skids full, no read happens, so a single cell goes to the
+  // least-occupied slice, and among equals to the first one after the slice chosen last. The bench follows
+  // the slice counts and that choice to place chosen cells, and confirms them over APB.
   int occupancy [6];
-  int last_slice;
+  int last_slice;                   // -1 until a placement shows where the tie order stands
   int filler_count [32];
   int filler_next;
   int skid_cells [2];
+  int skid_queue [2];
+  int steered_queue [2];            // target queues, which the fillers avoid
+  longint ahead_seen [2];           // OUT*_AHEAD at the end of the last case
+  int conflict_cases;
 
   task automatic read_occupancy();
     logic [31:0] value;
@@ -844,24 +886,50 @@ module aosta_pbuf_tb;
     end
   endtask
 
-  // Returns the slice that took the last single cell.
-  task automatic find_slice(output int slice);
-    logic [31:0] value;
-    int          least;
+  function automatic int least_occupancy();
+    int least;
     least = occupancy[0];
     for (int s = 1; s < 6; s++) begin
       least = occupancy[s] < least ? occupancy[s] : least;
     end
-    slice = -1;
+    return least;
+  endfunction
+
+  // Slice that the next single cell goes to, or -1 while the tie order is unknown.
+  function automatic int next_slice();
+    int least;
+    if (last_slice < 0) begin
+      return -1;
+    end
+    least = least_occupancy();
+    for (int k = 1; k <= 6; k++) begin
+      if (occupancy[(last_slice + k) % 6] == least) begin
+        return (last_slice + k) % 6;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Sends one cell and follows it into its slice. Without a known tie order, the least-occupied slices are
+  // read until one of them has grown.
+  task automatic place_cell(int p, int queue, string where, output int slice);
+    logic [31:0] value;
+    int          least;
+    slice = next_slice();
+    send_one(p, queue);
+    if (slice >= 0) begin
+      occupancy[slice]++;
+      last_slice = slice;
+      return;
+    end
+    least = least_occupancy();
     for (int s = 0; s < 6 && slice < 0; s++) begin
       if (occupancy[s] == least) begin
         reg_read(REG_SLICE_OCC + 12'(4 * s), value);
         if (int'(value) == least + 1) begin
           slice = s;
-          last_slice = s;
-          occupancy[s]++;
         end else if (int'(value) != least) begin
-          fail($sformatf("conflicts: SLICE_OCC[%0d] moved from %0d to %0d on a single cell", s, least, value));
+          fail($sformatf("%s: SLICE_OCC[%0d] moved from %0d to %0d on a single cell", where, s, least, value));
         end
       end
     end
@@ -869,103 +937,121 @@ module aosta_pbuf_tb;
       int earlier [6];
       earlier = occupancy;
       read_occupancy();
-      fail($sformatf("conflicts: a single cell went to a slice that was not least occupied (%p became %p)", earlier,
-                     occupancy));
+      fail($sformatf("%s: a single cell went to a slice that was not least occupied (%p became %p)", where,
+                     earlier, occupancy));
       for (int s = 0; s < 6; s++) begin
         slice = occupancy[s] != earlier[s] ? s : slice;
       end
-      last_slice = slice;
+      occupancy = earlier;
+    end
+    if (slice >= 0) begin
+      occupancy[slice]++;
+    end
+    last_slice = slice;
+  endtask
+
+  // Confirms the slice counts that the bench expects.
+  task automatic check_occupancy(string where);
+    int expected [6];
+    expected = occupancy;
+    read_occupancy();
+    if (occupancy != expected) begin
+      fail($sformatf("%s: slices hold %p, expected %p", where, occupancy, expected));
     end
   endtask
 
-  task automatic send_filler();
+  task automatic send_filler(string where);
     int q;
     int slice;
-    q = filler_next;
-    filler_next = (filler_next + 1) % 32;
-    while (q == 2 || q == 18 || q == 15 || q == 31) begin
+    do begin
       q = filler_next;
       filler_next = (filler_next + 1) % 32;
-    end
+    end while (q == skid_queue[0] || q == skid_queue[1] || q == steered_queue[0] || q == steered_queue[1]);
     filler_count[q]++;
-    send_one(q / 16, q);
-    find_slice(slice);
+    place_cell(q / 16, q, where, slice);
   endtask
 
-  // Places a cell in the target slice, or away from it, sending fillers until the slice counts allow it.
-  // Away from it needs the target above the least count, or the target as the last choice with others tied,
-  // since the tie-break pointer moves past its last choice.
-  task automatic place(int p, int queue, bit in_target, inout int target);
+  // Places a cell in the target slice, or away from it, sending fillers until the tie order allows it.
+  // A target of -1 takes the slice that the cell goes to.
+  task automatic place(int p, int queue, bit in_target, inout int target, input string where);
     int slice;
     int tries;
     tries = 0;
     forever begin
-      int least;
-      int lowest_count;
-      int lowest;
-      least = occupancy[0];
-      for (int s = 1; s < 6; s++) begin
-        least = occupancy[s] < least ? occupancy[s] : least;
-      end
-      lowest_count = 0;
-      lowest = -1;
-      for (int s = 0; s < 6; s++) begin
-        if (occupancy[s] == least) begin
-          lowest_count++;
-          lowest = s;
-        end
-      end
-      if (in_target && lowest_count == 1 && (target < 0 || lowest == target)) begin
-        target = lowest;
+      int choice;
+      choice = next_slice();
+      if (in_target && (target < 0 || choice == target)) begin
         break;
       end
-      if (!in_target && target >= 0 && (occupancy[target] != least || (last_slice == target && lowest_count > 1))) begin
+      if (!in_target && choice >= 0 && choice != target) begin
         break;
       end
       tries++;
-      if (tries > 40) begin
-        fail($sformatf("conflicts: could not steer a cell of queue %0d %s slice %0d (%p)", queue,
+      if (tries > 12) begin
+        fail($sformatf("%s: could not steer a cell of queue %0d %s slice %0d (%p)", where, queue,
                        in_target ? "into" : "away from", target, occupancy));
         break;
       end
-      send_filler();
+      send_filler(where);
     end
-    send_one(p, queue);
-    find_slice(slice);
+    place_cell(p, queue, where, slice);
+    if (in_target && target < 0) begin
+      target = slice;
+    end
     if (in_target && slice != target) begin
-      fail($sformatf("conflicts: cell of queue %0d went to slice %0d, the only least occupied was %0d", queue, slice,
-                     target));
+      fail($sformatf("%s: cell of queue %0d went to slice %0d, not to the target %0d", where, queue, slice, target));
     end
     if (!in_target && slice == target) begin
-      fail($sformatf("conflicts: cell of queue %0d went to slice %0d, the last choice or not least occupied", queue,
-                     slice));
+      fail($sformatf("%s: cell of queue %0d went to the target slice %0d", where, queue, slice));
     end
   endtask
 
-  // Fills each stalled port's skid with cells of its own queue, so that later cells stay in the slices.
+  // Cells that a stalled egress port takes out of the slices into its output register, skid and resequencer.
+  task automatic measure_skids(string where);
+    for (int p = 0; p < 2; p++) begin
+      all_ready(READY_LOW);
+      for (int k = 0; k < 24; k++) begin
+        send(p, p * 16 + 15, 1'b0);
+      end
+      cycles(80);
+      read_occupancy();
+      skid_cells[p] = 24 - (occupancy[0] + occupancy[1] + occupancy[2] + occupancy[3] + occupancy[4] + occupancy[5]);
+      $display("%s: a stalled egress %0d takes %0d cells out of the slices", where, p, skid_cells[p]);
+      if (skid_cells[p] < 1 || skid_cells[p] > HELD_OUTSIDE_MAX) begin
+        fail($sformatf("%s: stalled egress %0d took %0d of 24 cells out of the slices", where, p, skid_cells[p]));
+        skid_cells[p] = 1;
+      end
+      drain(500, $sformatf("%s calibration", where));
+    end
+  endtask
+
+  // Fills each stalled port's skid with cells of one queue, so that later cells stay in the slices.
   task automatic fill_skids();
     for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < skid_cells[p]; k++) begin
-        send(p, p * 16 + 15, 1'b0);
+        send(p, skid_queue[p], 1'b0);
       end
       cycles(skid_cells[p] + 40);
     end
-    read_occupancy();
-    if (occupancy.sum() != 0) begin
-      fail($sformatf("conflicts: slices hold %p after the skids took their calibrated cells", occupancy));
-    end
+    occupancy = '{default: 0};
+    last_slice = -1;
   endtask
 
-  task automatic conflict_case(string name, bit a_in_target [2], bit b_in_target [2], int order [4],
+  // Cells a0 and a1 of queue qa on egress 0 and b0 and b1 of queue qb on egress 1, placed in or away from
+  // one slice. Both ports then start on the same edge, and both heads meet in that slice.
+  task automatic conflict_case(string name, int qa, int qb, bit a_in_target [2], bit b_in_target [2], int order [4],
                                int expected_ahead [2]);
     int          target;
     int          longest;
     logic [31:0] ahead [2];
     int          count_a;
     int          count_b;
+    string       where;
 
+    where = $sformatf("conflicts %s, queues %0d and %0d", name, qa, qb);
+    steered_queue = '{qa, qb};
+    skid_queue = '{(qa + 8) % 16, 16 + (qb + 8) % 16};
     all_ready(READY_LOW);
-    clear_counters();
     fill_skids();
     filler_count = '{default: 0};
     target = -1;
@@ -975,9 +1061,9 @@ module aosta_pbuf_tb;
       int which;
       which = order[i];
       if (which < 2) begin
-        place(0, 2, a_in_target[which], target);
+        place(0, qa, a_in_target[which], target, where);
       end else begin
-        place(1, 18, b_in_target[which - 2], target);
+        place(1, qb, b_in_target[which - 2], target, where);
       end
     end
 
@@ -989,61 +1075,62 @@ module aosta_pbuf_tb;
     count_a = 2;
     count_b = 2;
     while (count_a <= longest) begin
-      send_one(0, 2);
+      send_one(0, qa);
       count_a++;
     end
     while (count_b <= longest) begin
-      send_one(1, 18);
+      send_one(1, qb);
       count_b++;
     end
-    reg_expect(REG_QUEUE_FILL + 12'(4 * 2), 32'(count_a), $sformatf("conflicts %s: QUEUE_FILL[2]", name));
-    reg_expect(REG_QUEUE_FILL + 12'(4 * 18), 32'(count_b), $sformatf("conflicts %s: QUEUE_FILL[18]", name));
+
+    // every count in the first case, the target slice's in the others
+    if (conflict_cases == 0) begin
+      check_occupancy(where);
+      reg_expect(REG_QUEUE_FILL + 12'(4 * qa), 32'(count_a), $sformatf("%s: QUEUE_FILL[%0d]", where, qa));
+      reg_expect(REG_QUEUE_FILL + 12'(4 * qb), 32'(count_b), $sformatf("%s: QUEUE_FILL[%0d]", where, qb));
+    end else if (target >= 0) begin
+      reg_expect(REG_SLICE_OCC + 12'(4 * target), 32'(occupancy[target]),
+                 $sformatf("%s: SLICE_OCC[%0d] of the target slice", where, target));
+    end
 
     // both ports start picking on the same edge
     all_ready(READY_HIGH);
-    drain(2000, $sformatf("conflicts %s", name));
+    drain(2000, where);
     reg_read(REG_OUT0_AHEAD, ahead[0]);
     reg_read(REG_OUT1_AHEAD, ahead[1]);
-    $display("conflicts %s: target slice %0d, %0d fillers, reads ahead %0d and %0d", name, target,
-             filler_count.sum(), ahead[0], ahead[1]);
     // With two cells in each target queue and at most one in each filler queue, the only cell that can be
     // read ahead is the one placed away from the target slice, so the counts are exact.
     for (int p = 0; p < 2; p++) begin
-      if (longest <= 1 && ahead[p] != 32'(expected_ahead[p])) begin
-        fail($sformatf("conflicts %s: egress %0d read %0d cells ahead of their head, expected %0d", name, p, ahead[p],
+      longint step;
+      step = longint'(ahead[p]) - ahead_seen[p];
+      ahead_seen[p] = longint'(ahead[p]);
+      if (longest <= 1 && step != longint'(expected_ahead[p])) begin
+        fail($sformatf("%s: egress %0d read %0d cells ahead of their head, expected %0d", where, p, step,
                        expected_ahead[p]));
       end
-      if (longest > 1 && expected_ahead[p] > 0 && ahead[p] == 0) begin
-        fail($sformatf("conflicts %s: egress %0d never read the cell behind its head when only it could", name, p));
+      if (longest > 1 && expected_ahead[p] > 0 && step == 0) begin
+        fail($sformatf("%s: egress %0d never read the cell behind its head when only it could", where, p));
       end
     end
-    check_counters($sformatf("conflicts %s", name));
+    conflict_cases++;
   endtask
 
+  // The read past a blocked head, on every queue of both egress ports.
   task automatic test_conflicts();
     eop_permille = 300;
     filler_next = 0;
+    measure_skids("conflicts");
+    clear_counters();
+    ahead_seen = '{0, 0};
+    conflict_cases = 0;
 
-    // skid size as the buffer shows it: cells taken out of the slices of one stalled port
-    for (int p = 0; p < 2; p++) begin
-      all_ready(READY_LOW);
-      for (int k = 0; k < 24; k++) begin
-        send(p, p * 16 + 15, 1'b0);
-      end
-      cycles(80);
-      read_occupancy();
-      skid_cells[p] = 24 - (occupancy[0] + occupancy[1] + occupancy[2] + occupancy[3] + occupancy[4] + occupancy[5]);
-      $display("conflicts: a stalled egress %0d takes %0d cells out of the slices", p, skid_cells[p]);
-      if (skid_cells[p] < 1 || skid_cells[p] > HELD_OUTSIDE_MAX) begin
-        fail($sformatf("conflicts: stalled egress %0d took %0d of 24 cells out of the slices", p, skid_cells[p]));
-        skid_cells[p] = 1;
-      end
-      drain(500, "conflicts calibration");
+    conflict_case("all four in one slice", 2, 18, '{1, 1}, '{1, 1}, '{0, 2, 1, 3}, '{0, 0});
+    for (int k = 0; k < 16; k++) begin
+      conflict_case("port 1 reads ahead", (k + 5) % 16, 16 + k, '{1, 1}, '{1, 0}, '{0, 2, 3, 1}, '{0, 1});
+      conflict_case("port 0 reads ahead", k, 16 + (k + 11) % 16, '{1, 0}, '{1, 1}, '{2, 0, 1, 3}, '{1, 0});
     end
-
-    conflict_case("all four in one slice", '{1, 1}, '{1, 1}, '{0, 2, 1, 3}, '{0, 0});
-    conflict_case("port 1 reads ahead", '{1, 1}, '{1, 0}, '{0, 2, 3, 1}, '{0, 1});
-    conflict_case("port 0 reads ahead", '{1, 0}, '{1, 1}, '{2, 0, 1, 3}, '{1, 0});
+    $display("conflicts: %0d cells read ahead on egress 0 and %0d on egress 1", ahead_seen[0], ahead_seen[1]);
+    check_counters("conflicts");
     check_empty("conflicts");
   endtask
 
@@ -1086,25 +1173,93 @@ module aosta_pbuf_tb;
   endtask
 
   // Both egress ports stalled until the slices hold every cell they can.
+  int port_cells [2];               // cells sent round each port's queues
+
+  function automatic int held_for(int p);
+    int count;
+    count = 0;
+    for (int q = 16 * p; q < 16 * p + 16; q++) begin
+      count += ref_model.held[q];
+    end
+    return count;
+  endfunction
+
+  // Offers four more cells for egress port p on each ingress port of a full buffer, and expects each
+  // ingress port to take three.
+  task automatic check_full(int p, string where);
+    longint taken [2];
+    taken = accepted_total;
+    for (int k = 0; k < 4; k++) begin
+      send(0, 16 * p + k, 1'b0);
+      send(1, 16 * p + 4 + k, 1'b0);
+    end
+    wait_blocked(30, 200, where);
+    for (int s = 0; s < 6; s++) begin
+      reg_expect(REG_SLICE_OCC + 12'(4 * s), SLICE_CELLS, $sformatf("%s: SLICE_OCC[%0d]", where, s));
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (accepted_total[i] - taken[i] != 3) begin
+        fail($sformatf("%s: ingress %0d took %0d of 4 cells offered to a full buffer", where, i,
+                       accepted_total[i] - taken[i]));
+      end
+    end
+  endtask
+
+  // Sends cells round the queues of egress port p, alternating between the ingress ports.
+  task automatic send_round(int p, int count, int gap);
+    for (int k = 0; k < count; k++) begin
+      send(k % 2, 16 * p + port_cells[p] % 16, 1'b0);
+      port_cells[p]++;
+      if (gap > 0) begin
+        cycles(gap);
+      end
+    end
+  endtask
+
+  // Delivers every cell of egress port p with the other port stalled.
+  task automatic drain_port(int p, int limit, string where);
+    int waited;
+    stop_traffic();
+    ready_mode[p] = READY_HIGH;
+    ready_mode[1 - p] = READY_LOW;
+    waited = 0;
+    while ((held_for(p) > 0 || in_valid != 2'b00 || requests[0].size() > 0 || requests[1].size() > 0)
+           && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: %0d cells of egress %0d not delivered after %0d cycles", where, held_for(p), p, limit));
+    end
+    ready_mode[p] = READY_LOW;
+    cycles(20);
+  endtask
+
   task automatic test_full_buffer();
     logic [31:0] value;
     int          fill_sum;
+    longint      taken;
 
     eop_permille = 150;
-    all_ready(READY_LOW);
-    gen_step = '{2, 2};
-    generate_on(0, 1000, PICK_STRIDE, 0);
-    generate_on(1, 1000, PICK_STRIDE, 1);
-    wait_blocked(60, 3000, "full_buffer");
-    stop_traffic();
+    measure_skids("full_buffer");
+    port_cells = '{0, 0};
 
-    for (int s = 0; s < 6; s++) begin
-      reg_expect(REG_SLICE_OCC + 12'(4 * s), SLICE_CELLS, $sformatf("full_buffer: SLICE_OCC[%0d]", s));
+    // Single cells two cycles apart go round the six slices, so that each slice address holds the cells
+    // of one egress port and the next address those of the other.
+    all_ready(READY_LOW);
+    skid_queue = '{15, 31};
+    fill_skids();
+    taken = accepted_total[0] + accepted_total[1];
+    for (int address = 0; address < SLICE_CELLS; address++) begin
+      send_round(address % 2, 6, 2);
     end
+    cycles(20);
+    if (accepted_total[0] + accepted_total[1] - taken != BUFFER_CELLS) begin
+      fail($sformatf("full_buffer: took %0d of %0d cells", accepted_total[0] + accepted_total[1] - taken,
+                     BUFFER_CELLS));
+    end
+    check_full(0, "full_buffer interleaved");
     $display("full_buffer: %0d cells held with the ingress ports stopped", ref_model.total);
-    if (ref_model.total < BUFFER_CELLS || ref_model.total > BUFFER_CELLS + 2 * HELD_OUTSIDE_MAX) begin
-      fail($sformatf("full_buffer: %0d cells accepted into a %0d-cell buffer", ref_model.total, BUFFER_CELLS));
-    end
     check_counters("full_buffer");
 
     fill_sum = 0;
@@ -1118,6 +1273,39 @@ module aosta_pbuf_tb;
     end
     if (fill_sum < BUFFER_CELLS || fill_sum > BUFFER_CELLS + 2 * RESEQ_MAX) begin
       fail($sformatf("full_buffer: queue fills add up to %0d with every slice full", fill_sum));
+    end
+
+    // Each port in turn frees every other address of each slice, and the places are filled again. An
+    // address is free in the bitmap while its neighbour is held, so the lowest-free search must find it.
+    for (int p = 0; p < 2; p++) begin
+      int waited;
+      drain_port(p, 3000, $sformatf("full_buffer egress %0d", p));
+      taken = accepted_total[0] + accepted_total[1];
+      send_round(p, BUFFER_CELLS / 2 + skid_cells[p], 0);
+      waited = 0;
+      while ((requests[0].size() > 0 || requests[1].size() > 0 || in_valid != 2'b00) && waited < 1000) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(20);
+      if (accepted_total[0] + accepted_total[1] - taken != BUFFER_CELLS / 2 + skid_cells[p]) begin
+        fail($sformatf("full_buffer: took %0d cells for the %0d places that egress %0d freed and its skid",
+                       accepted_total[0] + accepted_total[1] - taken, BUFFER_CELLS / 2 + skid_cells[p], p));
+      end
+      check_full(1 - p, $sformatf("full_buffer refilled after egress %0d", p));
+    end
+
+    // empty, then full again from both ports at once
+    drain(4000, "full_buffer");
+    check_empty("full_buffer drained");
+    all_ready(READY_LOW);
+    gen_step = '{2, 2};
+    generate_on(0, 1000, PICK_STRIDE, 0);
+    generate_on(1, 1000, PICK_STRIDE, 1);
+    wait_blocked(60, 3000, "full_buffer");
+    stop_traffic();
+    for (int s = 0; s < 6; s++) begin
+      reg_expect(REG_SLICE_OCC + 12'(4 * s), SLICE_CELLS, $sformatf("full_buffer filled again: SLICE_OCC[%0d]", s));
     end
 
     // refill while one port drains
@@ -1178,7 +1366,7 @@ module aosta_pbuf_tb;
     check_empty("queue_limit");
   endtask
 
-  // Egress 1 held stalled and released, then the occupancy-ranked order of egress 0.
+  // Egress 1 held stalled and released, then the occupancy-ranked order of each egress port.
   task automatic test_egress_stall();
     longint counts [2];
     longint dry;
@@ -1222,53 +1410,34 @@ module aosta_pbuf_tb;
     end
     drain(3000, "egress_stall");
 
-    // occupancy-ranked service: queue 7 long, queue 12 short, both of egress 0
-    ready_mode[0] = READY_LOW;
-    for (int k = 0; k < 60; k++) begin
-      send(0, 7, k % 4 == 3);
-    end
-    cycles(100);
-    for (int k = 0; k < 4; k++) begin
-      send(1, 12, k == 3);
-    end
-    cycles(60);
-    rank_long_queue = 7;
-    rank_short_queue = 12;
-    rank_margin = 4;
-    rank_check_on = 1'b1;
-    ready_mode[0] = READY_HIGH;
-    drain(500, "egress_stall ranked");
-    rank_check_on = 1'b0;
+    ranked_order(0, 7, 12, 3);
+    ranked_order(1, 9, 4, 13);
     check_counters("egress_stall");
     check_empty("egress_stall");
   endtask
 
-  // Edges from the rise of rst_n to the sample at which in_ready is first seen high. The core leaves
-  // reset at the second edge and the ready registers load at the third, so a cell can move at the fourth.
-  localparam int READY_EDGE = 3;
-
-  // Samples both ingress ready pins between the edges that follow the rise of rst_n.
-  task automatic check_ready_edge(string where);
-    int rise [2];
-    int edges;
-    rise = '{-1, -1};
-    edges = 0;
-    while (edges < READY_EDGE + 4 && (rise[0] < 0 || rise[1] < 0)) begin
-      @(posedge clk);
-      edges++;
-      @(negedge clk);
-      for (int p = 0; p < 2; p++) begin
-        if (rise[p] < 0 && in_ready[p] === 1'b1) begin
-          rise[p] = edges;
-        end
-      end
+  // Occupancy-ranked service on one egress port: a long queue, a short one and one of two cells, with the
+  // other queues of the port empty.
+  task automatic ranked_order(int p, int long_queue, int short_queue, int brief_queue);
+    all_ready(READY_HIGH);
+    ready_mode[p] = READY_LOW;
+    for (int k = 0; k < 60; k++) begin
+      send(0, 16 * p + long_queue, k % 4 == 3);
     end
-    for (int p = 0; p < 2; p++) begin
-      if (rise[p] != READY_EDGE) begin
-        fail($sformatf("%s: in%0d_ready rose after edge %0d from the reset release, expected edge %0d", where, p,
-                       rise[p], READY_EDGE));
-      end
+    send(1, 16 * p + brief_queue, 1'b0);
+    send(1, 16 * p + brief_queue, 1'b1);
+    cycles(100);
+    for (int k = 0; k < 4; k++) begin
+      send(1, 16 * p + short_queue, k == 3);
     end
+    cycles(60);
+    rank_long_queue = 16 * p + long_queue;
+    rank_short_queue = 16 * p + short_queue;
+    rank_margin = 4;
+    rank_check_on = 1'b1;
+    ready_mode[p] = READY_HIGH;
+    drain(500, $sformatf("egress_stall ranked on egress %0d", p));
+    rank_check_on = 1'b0;
   endtask
 
   // Core reset alone in mid-traffic, three times, with the APB side running.
@@ -1340,7 +1509,7 @@ module aosta_pbuf_tb;
       #(0.3 * APB_PERIOD_NS * 1.0ns);
 
       // keep the release clear of a clk edge, where the simulator's order would decide the first edge
-      phase = $realtime - real'(longint'($realtime / (2.0 * half_period))) * 2.0 * half_period;
+      phase = $realtime - $floor($realtime / (2.0 * half_period)) * 2.0 * half_period;
       if (phase < 0.1 * half_period || phase > 1.9 * half_period) begin
         #(0.5 * half_period);
       end
@@ -1603,6 +1772,7 @@ module aosta_pbuf_tb;
     cycle = 0;
     errors = 0;
     first_error = "";
+    first_error_cycle = 0;
     armed = 1'b0;
     apb_armed = 1'b0;
     rst_n = 1'b1;
@@ -1638,6 +1808,9 @@ module aosta_pbuf_tb;
       hold_queue[p] = '0;
       hold_eop[p] = 1'b0;
       skid_cells[p] = 1;
+      skid_queue[p] = p * 16 + 15;
+      steered_queue[p] = -1;
+      ahead_seen[p] = 0;
     end
     eop_permille = 0;
     withdraw_permille = 0;
@@ -1667,7 +1840,7 @@ module aosta_pbuf_tb;
     end
     random_state[0] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
     random_state[1] = 64'hC2B2_AE3D_27D4_EB4F ^ (64'(seed) << 29) ^ 64'(seed * 7 + 1);
-    watchdog_cycles = 120000;
+    watchdog_cycles = watchdog_for(test_name);
     $display("test %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
     start_clocks();
 

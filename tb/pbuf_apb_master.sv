@@ -12,7 +12,7 @@ module pbuf_apb_master (
   input  logic        apb_pslverr
 );
 
-  localparam int TIMEOUT_CYCLES = 200;
+  localparam int TIMEOUT_CYCLES = 32;   // the longest transfer, right after an APB reset, takes eight
 
   // Outcome of the last transfer. wait_cycles counts access-phase edges, so 1 means it ended at once.
   logic [31:0] last_rdata;
