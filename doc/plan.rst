@@ -408,7 +408,7 @@ Floorplan
 ---------
 
 The outline is a rectangle, east-west 1.5 times north-south, derived below at about 295 x 197 um
-and fixed at RTL freeze from the measured synthesis area.
+and fixed at RTL freeze from the measured synthesis area at 292.68 x 195.75 um.
 
 * The six slices stand in one row across the middle, from y 56 to 140 um. They form three pairs.
   The west macro of each pair is mirrored, so the pins of both macros face a shared channel of
@@ -624,6 +624,13 @@ figure                   value
 ======================== ==========================================
 cell count               50,419 at the first synthesis (r01)
 ``RESEQ_DEPTH``          5, from the first synthesis (r01)
-outline                  fixed at RTL freeze from the synthesis area
-RTL freeze commit        recorded at RTL freeze
+die                      292.68 x 195.75 um (57,292 um2)
+core                     290.52 x 193.59 um (56,242 um2), 1.08 um margin
+starting utilization     47.0%, (8,564 + 17,882 um2) over the core
+RTL freeze               the RTL of commit aa0b617 (50,559 cells)
 ======================== ==========================================
+
+The outline comes from the frozen netlist, with scan flip-flops counted at their scan twins, at
+47% starting utilization and 1.5 to 1, on whole sites and rows. From the freeze on it is fixed in
+the floorplan settings and no longer follows the netlist, and an RTL change needs a reason from a
+report, a review or a failing test.

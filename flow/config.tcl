@@ -20,6 +20,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set start_utilization  0.47         ;# cells and macros over the core, with scan flops
 set aspect_ratio       1.5          ;# east-west over north-south
 set core_margin        1.08         ;# die edge to core, four sites
+# Fixed at RTL freeze from the frozen netlist at 47%; empty derives the core from the netlist.
+set frozen_core        {290.52 193.59}
 set slice_channel      20.0         ;# between the pin edges of a slice pair
 set slice_halo         2.0          ;# rows kept clear round every macro
 set macro_back_gap     0.2          ;# least gap between macros that stand back to back

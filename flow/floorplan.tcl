@@ -51,6 +51,9 @@ set core_width  [expr {sqrt($core_target * $aspect_ratio)}]
 set core_height [expr {$core_width / $aspect_ratio}]
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
+if {[llength $frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
