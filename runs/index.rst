@@ -169,3 +169,13 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - 0
      - 9,883 (layout)
      - :doc:`r09_signoff_fixes`
+   * - r16
+     - depth 5, 50,559 cells
+     - RTL freeze, placement
+     - +19.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,564 (scan twins)
+     - :doc:`r16_rtl_freeze`

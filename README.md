@@ -7,32 +7,39 @@ The block is built flat in ASAP7 at 1.05 GHz (952 ps), with APB control, full sc
 gating. The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Placed layout: six slices in one row, tables in the south-east](doc/layout_placed.png)
+![Routed layout: six slices in one row, tables in the south-east](doc/layout.png)
 
-The picture shows the placed design of r04 (292.6 x 195.8 um) with placement density.
+The picture shows the routed design of r15 (292.7 x 195.8 um) with its placement density. Ingress
+enters on the west edge above the slices, and egress leaves on the east edge below them.
 
 ## Status
 
-The RTL, testbench, constraints and the flow through placement are in; the design is **not
-signed off**. No whole sign-off run has been made yet, and the clock tree, routing, GDS and
-ECO stages have only been tried. RTL freeze has not been declared.
+The RTL, testbench, protocol models, constraints and the flow to a routed database and merged GDS
+are in. The design is **not signed off**: the one whole sign-off run (r07) ended SIGNOFF FAIL, and
+the layout that carries its fixes (r15) has had only part of the sign-off. The RTL is frozen at
+commit aa0b617, with a fixed outline of 292.68 x 195.75 um (core 290.52 x 193.59 um at 47.0%
+starting utilization). The ECO stage is untried.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 952 ps | +43.9 ps WNS at placement, 0 TNS | r04, `make place` |
-| hold at FF | 8 ps uncertainty | not run at this depth; -2.7 ps after routing at depth 4 | r02 |
+| core clock, setup at SS with 5% OCV | 952 ps, slack at least 0 | +26.0 ps (r07, sign-off); +20.1 ps (r15, sign-off timing only) | `make signoff` |
+| hold at FF, both modes | slack at least 0 | +4.3 ps (r07, sign-off); +9.2 ps (r15) | `make signoff` |
+| port registers from the mean clock arrival | 5% of the period (47.6 ps) | 34.7 ps (r07); 24.7 ps at SS (r15, own report) | `make clock-report` |
 | throughput per egress port, uniform load | at least 99% | 99.50% | `make bench`, +test=workload |
-| empty-queue latency | at most 13 cycles | 11 cycles | `make bench`, +test=latency |
+| empty-queue latency, no contention | at most 13 cycles | 11 cycles | `make bench`, +test=latency |
 | throughput at RESEQ_DEPTH 3 and 6 | at least 99% | 99.40% and 99.47% | `make depth` |
-| cells | about 50,000 | 50,419 (RESEQ_DEPTH 5) | r01, `make synth` |
-| SLVT share | at most 32% | 5.3% after synthesis | r01 |
-| starting utilization | 47% | 47.0% | r04, `make place-check` |
-| port budgets, exceptions | as specified | early sign-off passes | `make early` |
-| static IR drop | 2.5% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| cells | about 50,000 | 50,559 synthesized at RESEQ_DEPTH 5 (r01 chose the depth) | `make synth` |
+| SLVT share | at most 32% of instances | 3.1% (r15 final netlist) | `make checks` |
+| starting utilization | 47% | 47.0% (49.4% after routing) | `make place-check` |
+| static IR drop | 2.5% per rail | VDD 2.63% (r07, fails); 1.89% on r14's grid, which r15 shares | sign-off `ir` |
+| DRC | no class beyond a stock block's | 502 markers of two supply-via rules (r07); r15 not yet checked | sign-off `drc` |
+| LVS, routing, equivalence, crossings, gate simulation | clean | pass (r07) | `make signoff` |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is proved to change no output | `make mutants` |
+| power on the workload | none set | 132.1 mW, estimate on typical SRAM views (r07) | sign-off `power` |
 
-Figures are from the commit that carries this README unless a run record says otherwise.
-Figures that rest on the typical-only SRAM views are estimates.
+Figures come from the run records in [runs/](runs/index.rst); the r07 and r15 layouts were built
+from commit fca8834's RTL with the egress output reset of aa0b617. Figures that rest on the
+typical-only SRAM views are estimates.
 
 Open items are listed in [signoff/pending](signoff/pending) with their figures.
 
@@ -56,8 +63,10 @@ Open items are listed in [signoff/pending](signoff/pending) with their figures.
 The test command is `make ci` (CI runs `.ci/run`, which calls it step by step). It runs the
 bench and the mutation and coverage checks, synthesis, placement, early sign-off on the placed
 design, the project's checks of the placed design and their self-tests, equivalence of the
-placed netlist with the RTL, and the depth test. Other targets: `make synth`, `make place`,
-`make cts`, `make route`, `make model`, `make lint`.
+placed netlist with the RTL, the scan shift, four-state reset and SLVT checks, and the depth
+test. `make signoff` builds every result from the RTL to the merged GDS, runs the project's own
+checks on the final netlist and then the whole sign-off. Other targets: `make synth`,
+`make place`, `make cts`, `make route`, `make final`, `make model` (outside CI), `make lint`.
 
 The project needs the machine's EDA tools (synthesis, place and route, simulation and
 equivalence as named in `tools/`), OpenROAD, Verilator, Yosys, Python 3, Tcl with tcllib, the
