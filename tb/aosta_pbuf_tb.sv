@@ -24,6 +24,7 @@ module aosta_pbuf_tb;
   localparam real   THROUGHPUT_GOAL  = 99.0;
   localparam int    HELD_OUTSIDE_MAX = 24;     // cells of one port out of the slices: skid, resequencer, reads
   localparam int    RESEQ_MAX        = 6;      // top of the resequencer depth range
+  localparam int    POOL_ENTRIES     = 5 + 5;  // RESEQ_DEPTH + 5 at the default depth
   localparam int    MAX_ERRORS       = 20;
   localparam int    ERROR_GRACE      = 200;    // cycles a failing run goes on, to show what follows
   localparam real   APB_PERIOD_NS    = 10.0;
@@ -1017,7 +1018,8 @@ module aosta_pbuf_tb;
       read_occupancy();
       skid_cells[p] = 24 - (occupancy[0] + occupancy[1] + occupancy[2] + occupancy[3] + occupancy[4] + occupancy[5]);
       $display("%s: a stalled egress %0d takes %0d cells out of the slices", where, p, skid_cells[p]);
-      if (skid_cells[p] < 1 || skid_cells[p] > HELD_OUTSIDE_MAX) begin
+      // A stalled port may take its pool of RESEQ_DEPTH + 5 entries plus the output register and no more.
+      if (skid_cells[p] < 1 || skid_cells[p] > POOL_ENTRIES + 1) begin
         fail($sformatf("%s: stalled egress %0d took %0d of 24 cells out of the slices", where, p, skid_cells[p]));
         skid_cells[p] = 1;
       end
