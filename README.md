@@ -31,7 +31,7 @@ starting utilization). The ECO stage is untried.
 | cells | about 50,000 | 50,559 synthesized at RESEQ_DEPTH 5 (r01 chose the depth) | `make synth` |
 | SLVT share | at most 32% of instances | 3.1% (r15 final netlist) | `make checks` |
 | starting utilization | 47% | 47.0% (49.4% after routing) | `make place-check` |
-| static IR drop | 2.5% per rail | VDD 2.63% (r07, fails); 1.89% on r14's grid, which r15 shares | sign-off `ir` |
+| static IR drop | 2.5% per rail | VDD 1.89% (13.2 mV), VSS 1.57% (11.0 mV) on r15; VDD 2.63% failed on r07 | sign-off `ir` |
 | DRC | no class beyond a stock block's | 502 markers of two supply-via rules (r07); r15 not yet checked | sign-off `drc` |
 | LVS, routing, equivalence, crossings, gate simulation | clean | pass (r07) | `make signoff` |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is proved to change no output | `make mutants` |
