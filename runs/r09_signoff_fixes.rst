@@ -190,6 +190,15 @@ named its files gave::
    * - port buffers added at the tree / in the final stage
      - 65 / 5
 
-Not run on r15: the whole sign-off, DRC, the drop, LVS, routing, clocks, crossings and the
-function checks. The clock tree and the scan order are unchanged in kind since r07, where those
-passed.
+A later part of the sign-off on r15 (``--only structure,ir,drc``), with ``apb_penable`` listed
+under ``[[allow]]`` with its reason, passed structure and the drop::
+
+    PASS  structure    7 of 7 items passed, 98 s
+    Percentage drop  : 1.89 %      (VDD, worst 13.2 mV)
+    Worstcase IR drop: 1.10e-02 V  (VSS, 1.57 %)
+
+Not run on r15: the whole sign-off, LVS, routing, clocks, crossings and the function checks, and
+DRC had not finished when this was written. The clock tree and the scan order are unchanged in
+kind since r07, where those passed. The project's own checks passed on the r15 netlist: every
+chain shifts intact (``make checks``), no control output is unknown after reset, and the SLVT
+share is 3.1%.
