@@ -32,7 +32,7 @@ starting utilization). The ECO stage is untried.
 | SLVT share | at most 32% of instances | 3.1% (r15 final netlist) | `make checks` |
 | starting utilization | 47% | 47.0% (49.4% after routing) | `make place-check` |
 | static IR drop | 2.5% per rail | VDD 1.89% (13.2 mV), VSS 1.57% (11.0 mV) on r15; VDD 2.63% failed on r07 | sign-off `ir` |
-| DRC | no class beyond a stock block's | 502 markers of two supply-via rules (r07); r15 not yet checked | sign-off `drc` |
+| DRC | no class beyond a stock block's | pass on r15 (120 of 600 windows, as sign-off samples); r07 had 502 markers at supply via stacks | sign-off `drc` |
 | LVS, routing, equivalence, crossings, gate simulation | clean | pass (r07) | `make signoff` |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is proved to change no output | `make mutants` |
 | power on the workload | none set | 132.1 mW, estimate on typical SRAM views (r07) | sign-off `power` |
@@ -41,7 +41,8 @@ Figures come from the run records in [runs/](runs/index.rst); the r07 and r15 la
 from commit fca8834's RTL with the egress output reset of aa0b617. Figures that rest on the
 typical-only SRAM views are estimates.
 
-Open items are listed in [signoff/pending](signoff/pending) with their figures.
+[signoff/pending](signoff/pending) lists open items with their figures; it is empty because no
+check is known to fail on r15, but the whole sign-off has not yet been run on that layout.
 
 ## Layout of the repository
 
