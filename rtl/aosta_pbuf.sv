@@ -87,6 +87,17 @@ module aosta_pbuf #(
   logic [1:0][4:0]             hdr_queue;
   logic [1:0]                  hdr_eop;
   logic [1:0]                  admit;
+  logic [1:0][1:0]             held_count;
+  logic [1:0][2:0]             entry_valid;
+  logic [1:0][2:0][4:0]        entry_queue;
+  logic [1:0][1:0]             hdr_older;
+  logic [1:0][1:0]             older_new;
+  logic                        accept0;
+
+  // A cell accepted on port 1 also counts port 0's cell of the same edge as older.
+  assign accept0      = in0_valid & ingress_ready[0];
+  assign older_new[0] = held_count[1] - 2'(admit[1]);
+  assign older_new[1] = held_count[0] - 2'(admit[0]) + 2'(accept0);
 
   pbuf_ingress u_ingress0 (
     .clk       (clk),
@@ -102,7 +113,13 @@ module aosta_pbuf #(
     .hdr_data  (hdr_data[0]),
     .hdr_queue (hdr_queue[0]),
     .hdr_eop   (hdr_eop[0]),
-    .hdr_take  (admit[0])
+    .hdr_take  (admit[0]),
+    .older_new   (older_new[0]),
+    .older_drop  (admit[1]),
+    .held_count  (held_count[0]),
+    .entry_valid (entry_valid[0]),
+    .entry_queue (entry_queue[0]),
+    .hdr_older   (hdr_older[0])
   );
 
   pbuf_ingress u_ingress1 (
@@ -119,10 +136,16 @@ module aosta_pbuf #(
     .hdr_data  (hdr_data[1]),
     .hdr_queue (hdr_queue[1]),
     .hdr_eop   (hdr_eop[1]),
-    .hdr_take  (admit[1])
+    .hdr_take  (admit[1]),
+    .older_new   (older_new[1]),
+    .older_drop  (admit[0]),
+    .held_count  (held_count[1]),
+    .entry_valid (entry_valid[1]),
+    .entry_queue (entry_queue[1]),
+    .hdr_older   (hdr_older[1])
   );
 
-  // A reset that begins between edges closes the ports at once.
+  // The synchronized reset closes the ports at the edge before the units take their reset values.
   assign in0_ready = ingress_ready[0] & core_rst_n;
   assign in1_ready = ingress_ready[1] & core_rst_n;
 
@@ -142,6 +165,9 @@ module aosta_pbuf #(
     .rst_n        (core_rst_n),
     .hdr_valid    (hdr_valid),
     .hdr_queue    (hdr_queue),
+    .hdr_older    (hdr_older),
+    .entry_valid  (entry_valid),
+    .entry_queue  (entry_queue),
     .place_count  (place_count),
     .table_space  (table_space),
     .depart_valid (depart_valid),
@@ -242,6 +268,7 @@ module aosta_pbuf #(
   logic [1:0][5:0]           fail_seq;
   logic [1:0]                fail_ahead;
   logic [1:0]                fail_next;
+  logic [1:0]                retry;
   logic [1:0]                claim_valid;
   logic [1:0][2:0]           claim_slice;
   logic [1:0][3:0]           claim_queue;
@@ -318,6 +345,8 @@ module aosta_pbuf #(
       .fail_seq        (fail_seq[port]),
       .fail_ahead      (fail_ahead[port]),
       .fail_next       (fail_next[port]),
+      .fail_fresh      (claim_ahead[port]),
+      .retry           (retry[port]),
       .reads_in_flight ({stage_valid[port], claim_valid[port]}),
       .cells_held      (cells_held[port])
     );
@@ -361,6 +390,7 @@ module aosta_pbuf #(
     .head_desc       (head_desc),
     .next_desc       (next_desc),
     .next_fetched    (next_fetched),
+    .retry           (retry),
     .waiting_count   (waiting_count),
     .ahead_in_flight (stage_ahead),
     .read_valid      (read_valid),
@@ -455,5 +485,13 @@ module aosta_pbuf #(
     .slice_occupancy (slice_occupancy),
     .queue_fill      (queue_fill)
   );
+
+  // CHECKS
+  // A master abandons its transfer as soon as apb_presetn falls, two edges before the bridge sees the reset.
+  always @(posedge apb_pclk) begin
+    if (apb_presetn && apb_pready) begin
+      answer_in_access_phase: assert (apb_psel && apb_penable);
+    end
+  end
 
 endmodule

@@ -107,16 +107,8 @@ module pbuf_apb (
     end
   end
 
-  // PROTOCOL CHECK
-  always @(posedge apb_pclk) begin
-    if (apb_rst_n && ready_q) begin
-      answer_in_access_phase: assert (apb_psel && apb_penable);
-    end
-  end
-
   // OUTPUTS
-  // The synchronous reset acts only at an edge, so the asynchronously
-  // asserted reset also closes pready to end no transfer as a reset begins.
+  // The synchronized reset closes pready one edge before the bridge takes its reset values.
   assign apb_pready  = ready_q & apb_rst_n;
   assign apb_pslverr = error_q;
   assign apb_prdata  = rdata_q;

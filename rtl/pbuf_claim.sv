@@ -17,6 +17,7 @@ module pbuf_claim
   input  desc_t [1:0]            head_desc,
   input  desc_t [1:0]            next_desc,
   input  logic [1:0]             next_fetched,
+  input  logic [1:0]             retry,             // head of the last failed claim, in a dropped pick's slot
 
   // RESEQUENCER ENTRIES
   input  logic [1:0][2:0]        waiting_count,
@@ -42,6 +43,17 @@ module pbuf_claim
   output logic [1:0][1:0]        depart_count
 );
 
+  // KEPT HEADS
+  desc_t [1:0] kept_desc;
+  desc_t [1:0] head_used;
+
+  always_ff @(posedge clk) begin
+    kept_desc <= head_desc;
+  end
+
+  assign head_used[0] = retry[0] ? kept_desc[0] : head_desc[0];
+  assign head_used[1] = retry[1] ? kept_desc[1] : head_desc[1];
+
   // PORT REQUESTS
   logic [1:0]      cancel;
   logic [1:0]      active;
@@ -55,14 +67,14 @@ module pbuf_claim
 
     // The pick behind a failed claim of the same queue is dropped, because it fetched cells after the head.
     assign cancel[port] = fetch_repeat[port] & fail_valid[port];
-    assign active[port] = fetch_valid[port] & !cancel[port];
+    assign active[port] = retry[port] | (fetch_valid[port] & !cancel[port]);
 
     assign ahead_held = 4'(waiting_count[port]) + 4'(ahead_in_flight[port][0]) + 4'(ahead_in_flight[port][1])
                       + 4'(ahead_in_flight[port][2]) + 4'(claim_valid[port] & claim_ahead[port]);
     assign ahead_room[port] = ahead_held < 4'(RESEQ_DEPTH);
 
-    assign next_ok[port]    = active[port] & next_fetched[port] & !fetch_ahead[port] & ahead_room[port];
-    assign head_slice[port] = head_desc[port].slice;
+    assign next_ok[port]    = active[port] & next_fetched[port] & !fetch_ahead[port] & ahead_room[port] & !retry[port];
+    assign head_slice[port] = head_used[port].slice;
     assign next_slice[port] = next_desc[port].slice;
   end
 
@@ -101,8 +113,8 @@ module pbuf_claim
         next_hit[port] = read_next[port] & next_slice[port] == 3'(s);
       end
       read_valid_next[s] = |{head_hit, next_hit};
-      read_addr_next[s]  = ({8{head_hit[0]}} & head_desc[0].addr) | ({8{next_hit[0]}} & next_desc[0].addr)
-                         | ({8{head_hit[1]}} & head_desc[1].addr) | ({8{next_hit[1]}} & next_desc[1].addr);
+      read_addr_next[s]  = ({8{head_hit[0]}} & head_used[0].addr) | ({8{next_hit[0]}} & next_desc[0].addr)
+                         | ({8{head_hit[1]}} & head_used[1].addr) | ({8{next_hit[1]}} & next_desc[1].addr);
     end
   end
 
@@ -134,13 +146,13 @@ module pbuf_claim
     read_addr <= read_addr_next;
     for (int port = 0; port < 2; port++) begin
       claim_slice[port]  <= chosen_slice[port];
-      claim_eop[port]    <= read_next[port] ? next_desc[port].eop : head_desc[port].eop;
+      claim_eop[port]    <= read_next[port] ? next_desc[port].eop : head_used[port].eop;
       claim_ahead[port]  <= read_next[port];
       claim_queue[port]  <= fetch_queue[port];
-      fail_seq[port]     <= fetch_seq[port];
-      fail_ahead[port]   <= fetch_ahead[port] | read_next[port];
-      fail_next[port]    <= fetch_next[port];
-      depart_count[port] <= fetch_ahead[port] ? 2'd2 : 2'd1;
+      fail_seq[port]     <= retry[port] ? fail_seq[port] : fetch_seq[port];
+      fail_ahead[port]   <= retry[port] | fetch_ahead[port] | read_next[port];
+      fail_next[port]    <= fetch_next[port] & !retry[port];
+      depart_count[port] <= (retry[port] | fetch_ahead[port]) ? 2'd2 : 2'd1;
     end
   end
 

@@ -13,7 +13,15 @@ module pbuf_ingress (
   output logic [255:0] hdr_data,
   output logic [4:0]   hdr_queue,
   output logic         hdr_eop,
-  input  logic         hdr_take
+  input  logic         hdr_take,
+
+  // ORDER AGAINST THE OTHER PORT
+  input  logic [1:0]      older_new,       // other port's cells ahead of a cell accepted at this edge
+  input  logic            older_drop,      // other port's header admitted at this edge
+  output logic [1:0]      held_count,
+  output logic [2:0]      entry_valid,     // header, skid, input
+  output logic [2:0][4:0] entry_queue,
+  output logic [1:0]      hdr_older        // other port's cells ahead of the header cell
 );
 
   // CELL REGISTERS
@@ -134,6 +142,41 @@ module pbuf_ingress (
   assign hdr_data  = header_cell.data;
   assign hdr_queue = header_cell.queue_id;
   assign hdr_eop   = header_cell.eop;
+
+  // AGE AGAINST THE OTHER PORT
+  // Each cell counts the other port's cells that were accepted before it and are still held. Those
+  // leave oldest first, so the count falls by one whenever the other port's header is admitted.
+  logic [1:0] input_older;
+  logic [1:0] skid_older;
+  logic [1:0] header_older;
+  logic [1:0] skid_older_kept;
+  logic [1:0] header_older_kept;
+
+  assign skid_older_kept   = skid_load ? input_older : skid_older;
+  assign header_older_kept = !header_load ? header_older : (skid_valid ? skid_older : input_older);
+
+  function automatic logic [1:0] after_drop(logic [1:0] count, logic drop);
+    return (drop && count != 2'd0) ? count - 2'd1 : count;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_older  <= '0;
+      skid_older   <= '0;
+      header_older <= '0;
+    end else begin
+      input_older  <= (in_valid & ready_q) ? older_new : after_drop(input_older, older_drop);
+      skid_older   <= after_drop(skid_older_kept, older_drop);
+      header_older <= after_drop(header_older_kept, older_drop);
+    end
+  end
+
+  assign held_count     = 2'(header_valid) + 2'(skid_valid) + 2'(input_valid);
+  assign entry_valid    = {input_valid, skid_valid, header_valid};
+  assign entry_queue[0] = header_cell.queue_id;
+  assign entry_queue[1] = skid_cell.queue_id;
+  assign entry_queue[2] = input_cell.queue_id;
+  assign hdr_older      = header_older;
 
   // READY
   // Ready is registered and the take at the next edge is not known yet. It stays high only while

@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, release on the second clock edge.
+// Reset synchronizer: both assertion and release are taken on clock edges.
 module pbuf_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -9,14 +9,11 @@ module pbuf_reset_sync (
   logic meta;
   logic held;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      meta <= 1'b0;
-      held <= 1'b0;
-    end else begin
-      meta <= 1'b1;
-      held <= meta;
-    end
+  // The reset pin reaches only the first flop, so the ports that the synchronized reset closes change
+  // just after a clock edge, never between edges where a neighbour could see half a transfer.
+  always_ff @(posedge clk) begin
+    meta <= rst_in_n;
+    held <= meta;
   end
 
   // scan controls the reset directly

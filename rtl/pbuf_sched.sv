@@ -40,6 +40,8 @@ module pbuf_sched
   input  logic [5:0]      fail_seq,
   input  logic            fail_ahead,
   input  logic            fail_next,
+  input  logic            fail_fresh,        // the failed claim read the cell behind instead
+  output logic            retry,
 
   // CREDIT
   input  logic [3:0]      reads_in_flight,   // claim, slice, SRAM and capture stages
@@ -108,14 +110,18 @@ module pbuf_sched
   assign any_pending   = |pending;
   assign pending_first = pending & (~pending + 16'd1);
 
-  // A head that the claim did not read is picked again at once, ahead of every other queue.
-  assign immediate = fail_valid & !any_pending & allowed;
+  // A claim that read the cell behind instead of its head tries the head again in the slot of the dropped
+  // repeat pick. That pick has already moved the queue past both cells, so the queue state stays as it is.
+  assign retry = fail_valid & fail_fresh & fetch_repeat & allowed;
+
+  // Any other head that the claim did not read is picked again at once, ahead of every other queue.
+  assign immediate = fail_valid & !retry & !any_pending & allowed;
 
   always_comb begin
     select = '0;
     if (allowed && any_pending) begin
       select = pending_first;
-    end else if (allowed && !fail_valid) begin
+    end else if (allowed && (!fail_valid || retry)) begin
       select = win;
     end
   end
@@ -228,7 +234,7 @@ module pbuf_sched
       logic [6:0] count_two;
 
       // a failed claim winds the pointer back to its head, which undoes the picks behind it
-      restore      = fail_valid && fail_queue == 4'(q);
+      restore      = fail_valid && !retry && fail_queue == 4'(q);
       picked       = immediate ? restore : select[q];
       base_pointer = restore ? fail_seq : pointer[q];
       base_count   = restore ? count[q] + 7'(2'(pointer[q] - fail_seq)) : count[q];
@@ -280,6 +286,7 @@ module pbuf_sched
       end
       rewind_bound: assert (!fail_valid || 6'(pointer[fail_queue] - fail_seq) inside {[6'd1 : 6'd3]});
       pick_visible: assert (!pick_valid || immediate || |(select & eligible));
+      retry_in_place: assert (!retry || (pointer[fail_queue] == fail_seq + 6'd2 && !ahead[fail_queue]));
     end
   end
 

@@ -4,6 +4,9 @@ module pbuf_stamp (
   input  logic             rst_n,
   input  logic [1:0]       hdr_valid,
   input  logic [1:0][4:0]  hdr_queue,
+  input  logic [1:0][1:0]  hdr_older,
+  input  logic [1:0][2:0]  entry_valid,
+  input  logic [1:0][2:0][4:0] entry_queue,
   input  logic [1:0]       place_count,
   input  logic [1:0]       table_space,
   input  logic [1:0]       depart_valid,
@@ -24,15 +27,42 @@ module pbuf_stamp (
   logic [QUEUE_COUNT-1:0]      room_two;   // fill <= 62
   logic                        favor;      // lane that gets a single remaining place
 
+  // ORDER BETWEEN THE PORTS
+  // A header waits while the other port still holds an older cell of its queue. The other port's cells
+  // are ranked oldest first (header, skid, input), and the header counts how many of them are older.
+  logic [1:0][2:0] older_hit;
+  logic            after_header;    // port 0's header is older and of the same queue
+  logic [1:0]      order_hold;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_order
+    localparam int OTHER = 1 - lane;
+
+    logic [2:0][1:0] rank;
+
+    assign rank[0] = 2'd0;
+    assign rank[1] = 2'd1;
+    assign rank[2] = 2'(entry_valid[OTHER][0]) + 2'(entry_valid[OTHER][1]);
+
+    for (genvar entry = 0; entry < 3; entry++) begin : g_entry
+      assign older_hit[lane][entry] = entry_valid[OTHER][entry] & entry_queue[OTHER][entry] == hdr_queue[lane]
+                                    & rank[entry] < hdr_older[lane];
+    end
+  end
+
+  // Port 1 may follow an older port 0 header of its queue at the same edge, since port 0 takes the lower number.
+  assign after_header  = older_hit[1][0];
+  assign order_hold[0] = |older_hit[0];
+  assign order_hold[1] = older_hit[1][1] | older_hit[1][2];
+
   // ELIGIBILITY
   // These come from registers alone and settle while the allocator counts its places.
   logic [1:0] eligible;
   logic       same_queue;
   logic       both_fit;
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_eligible
-    assign eligible[lane] = hdr_valid[lane] & room_one[hdr_queue[lane]] & table_space[hdr_queue[lane][4]];
-  end
+  assign eligible[0] = hdr_valid[0] & room_one[hdr_queue[0]] & table_space[hdr_queue[0][4]] & !order_hold[0];
+  assign eligible[1] = hdr_valid[1] & room_one[hdr_queue[1]] & table_space[hdr_queue[1][4]] & !order_hold[1]
+                     & !(after_header & !eligible[0]);
 
   assign same_queue = hdr_queue[0] == hdr_queue[1];
   assign both_fit   = eligible[0] & eligible[1] & (!same_queue | room_two[hdr_queue[0]]);
@@ -45,11 +75,11 @@ module pbuf_stamp (
   assign one_place  = |place_count;
   assign two_places = place_count[1];
 
-  assign admit[0] = eligible[0] & ((two_places & both_fit) | (one_place & (!eligible[1] | !favor)));
-  assign admit[1] = eligible[1] & ((two_places & both_fit) | (one_place & (!eligible[0] | favor)));
+  assign admit[0] = eligible[0] & ((two_places & both_fit) | (one_place & (!eligible[1] | !favor | after_header)));
+  assign admit[1] = eligible[1] & ((two_places & both_fit) | (one_place & (!eligible[0] | favor) & !after_header));
 
-  // Both lanes want the only place left, in the queue or in the slices.
-  assign contest = eligible[0] & eligible[1] & one_place & !(two_places & both_fit);
+  // Both lanes want the only place left, in the queue or in the slices, and neither has to wait for the other.
+  assign contest = eligible[0] & eligible[1] & one_place & !(two_places & both_fit) & !after_header;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
