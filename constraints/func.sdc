@@ -64,9 +64,9 @@ if {[llength [get_pins -quiet -hierarchical */SI]]} {
 }
 
 # RESETS
-# rst_n and apb_presetn are asynchronous to both clocks. Their assertion must reach the reset synchronizers
-# within one core period, and the release is retimed there, so hold is not checked. The bound ends at the
-# registers because in this mode the resets reach the outputs only through the synchronizers.
+# rst_n and apb_presetn are asynchronous to both clocks and reach only the first flop of their reset
+# synchronizer, which retimes both edges. They must arrive there within one core period, and hold is not
+# checked because a late sample only moves the reset by one edge.
 set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 

@@ -91,6 +91,8 @@ set port_buffer        BUFx2_ASAP7_75t_R
 # A chain must not end on the first flop of a synchronizer: its output would
 # time against scan_out as a crossing.
 set scan_sync_first    {*_sync.meta*}
+# The reset synchronizers stay off the chains, since scan_mode bypasses them.
+set scan_kept_flops   {u_core_reset.* u_apb_reset.*}
 # flop to scan flop, by drive strength
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 

@@ -23,9 +23,21 @@ if {$scan_enable eq "NULL"} {
 set swapped 0
 set kept {}
 set missing {}
+proc kept_off_chains {name} {
+  global scan_kept_flops
+  foreach pattern $scan_kept_flops {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[dict exists $twin_of $master_name]} {
+  if {[kept_off_chains [$inst getName]]} {
+    lappend kept [$inst getName]
+  } elseif {[dict exists $twin_of $master_name]} {
     set name [$inst getName]
     set nets [dict create]
     foreach iterm [$inst getITerms] {
@@ -40,9 +52,6 @@ foreach inst [$block getInsts] {
     }
     [$scan_flop findITerm SE] connect $scan_enable
     incr swapped
-  } elseif {[string match DFFASRHQN* $master_name]} {
-    # reset synchronizers keep their asynchronous flops and stay off the chains
-    lappend kept [$inst getName]
   } elseif {[string match DFF* $master_name] || [string match DHL* $master_name] || [string match DLL* $master_name]} {
     lappend missing "[$inst getName] ($master_name)"
   }
@@ -52,7 +61,7 @@ global_connect
 
 set report [open $build_dir/reports/scan_swap.rpt w]
 puts $report "swapped to scan flops: $swapped"
-puts $report "kept, asynchronous reset: [llength $kept]"
+puts $report "kept off the chains: [llength $kept]"
 foreach name $kept {
   puts $report "  $name"
 }

@@ -356,8 +356,10 @@ def check_scan(design, settings, failures):
         return found, ports
 
     scan_flops = {n for n, c in components.items() if c["master"].startswith("SDF")}
+    kept = settings["scan_kept_flops"].split()
     other_flops = [n for n, c in components.items()
-                   if c["master"].startswith(("DFF", "DHL", "DLL")) and not c["master"].startswith("DFFASRHQN")]
+                   if c["master"].startswith(("DFF", "DHL", "DLL"))
+                   and not any(fnmatch.fnmatchcase(n, pattern) for pattern in kept)]
     failures.check(not other_flops, f"{len(other_flops)} flops are not scan flops, such as {other_flops[:3]}")
 
     sync_pattern = settings["scan_sync_first"]

@@ -311,20 +311,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.meta", "u_core_reset.held"]
 modes = ["func"]
-reason = "the core reset enters its domain through a reset synchronizer that asserts at once and releases on the second edge"
+reason = "the core reset enters its domain through a two-flop reset synchronizer that retimes both its assertion and its release"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_presetn"]
 to = ["u_apb_reset.meta", "u_apb_reset.held"]
 modes = ["func"]
-reason = "the APB reset enters its domain through a reset synchronizer that asserts at once and releases on the second edge"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["func"]
-reason = "the other registers see a reset only through the synchronizer's clear, which asserts asynchronously and releases on a clock edge"
+reason = "the APB reset enters its domain through a two-flop reset synchronizer that retimes both its assertion and its release"
 
 [[crossing]]
 scheme = "reset"
