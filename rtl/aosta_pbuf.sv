@@ -91,13 +91,11 @@ module aosta_pbuf #(
   logic [1:0][2:0]             entry_valid;
   logic [1:0][2:0][4:0]        entry_queue;
   logic [1:0][1:0]             hdr_older;
-  logic [1:0][1:0]             older_new;
-  logic                        accept0;
+  logic [1:0]                  other_tie;
 
   // A cell accepted on port 1 also counts port 0's cell of the same edge as older.
-  assign accept0      = in0_valid & ingress_ready[0];
-  assign older_new[0] = held_count[1] - 2'(admit[1]);
-  assign older_new[1] = held_count[0] - 2'(admit[0]) + 2'(accept0);
+  assign other_tie[0] = 1'b0;
+  assign other_tie[1] = in0_valid & ingress_ready[0];
 
   pbuf_ingress u_ingress0 (
     .clk       (clk),
@@ -114,7 +112,8 @@ module aosta_pbuf #(
     .hdr_queue (hdr_queue[0]),
     .hdr_eop   (hdr_eop[0]),
     .hdr_take  (admit[0]),
-    .older_new   (older_new[0]),
+    .other_held  (held_count[1]),
+    .other_tie   (other_tie[0]),
     .older_drop  (admit[1]),
     .held_count  (held_count[0]),
     .entry_valid (entry_valid[0]),
@@ -137,7 +136,8 @@ module aosta_pbuf #(
     .hdr_queue (hdr_queue[1]),
     .hdr_eop   (hdr_eop[1]),
     .hdr_take  (admit[1]),
-    .older_new   (older_new[1]),
+    .other_held  (held_count[0]),
+    .other_tie   (other_tie[1]),
     .older_drop  (admit[0]),
     .held_count  (held_count[1]),
     .entry_valid (entry_valid[1]),

@@ -16,7 +16,8 @@ module pbuf_ingress (
   input  logic         hdr_take,
 
   // ORDER AGAINST THE OTHER PORT
-  input  logic [1:0]      older_new,       // other port's cells ahead of a cell accepted at this edge
+  input  logic [1:0]      other_held,      // cells held by the other port
+  input  logic            other_tie,       // the other port accepts a cell at this edge that goes first
   input  logic            older_drop,      // other port's header admitted at this edge
   output logic [1:0]      held_count,
   output logic [2:0]      entry_valid,     // header, skid, input
@@ -146,14 +147,21 @@ module pbuf_ingress (
   // AGE AGAINST THE OTHER PORT
   // Each cell counts the other port's cells that were accepted before it and are still held. Those
   // leave oldest first, so the count falls by one whenever the other port's header is admitted.
+  // The count of a new cell loads at every edge with in_ready high, and a cell of the other port
+  // accepted at the same edge is kept apart for a cycle, so that no late pin decides the load.
   logic [1:0] input_older;
+  logic       input_tie;
+  logic [1:0] input_count;
   logic [1:0] skid_older;
   logic [1:0] header_older;
   logic [1:0] skid_older_kept;
   logic [1:0] header_older_kept;
+  logic [1:0] other_left;
 
-  assign skid_older_kept   = skid_load ? input_older : skid_older;
-  assign header_older_kept = !header_load ? header_older : (skid_valid ? skid_older : input_older);
+  assign input_count       = input_older + 2'(input_tie);
+  assign skid_older_kept   = skid_load ? input_count : skid_older;
+  assign header_older_kept = !header_load ? header_older : (skid_valid ? skid_older : input_count);
+  assign other_left        = other_held - 2'd1;
 
   function automatic logic [1:0] after_drop(logic [1:0] count, logic drop);
     return (drop && count != 2'd0) ? count - 2'd1 : count;
@@ -162,10 +170,17 @@ module pbuf_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_older  <= '0;
+      input_tie    <= 1'b0;
       skid_older   <= '0;
       header_older <= '0;
     end else begin
-      input_older  <= (in_valid & ready_q) ? older_new : after_drop(input_older, older_drop);
+      if (ready_q) begin
+        input_older <= older_drop ? other_left : other_held;
+        input_tie   <= other_tie;
+      end else begin
+        input_older <= after_drop(input_count, older_drop);
+        input_tie   <= 1'b0;
+      end
       skid_older   <= after_drop(skid_older_kept, older_drop);
       header_older <= after_drop(header_older_kept, older_drop);
     end
