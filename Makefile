@@ -49,7 +49,7 @@ early: $(BUILD)/flow/place.def
 # Every result from the synthesized netlist to the merged GDS, the project's own checks on the
 # final netlist, and the sign-off command.
 signoff: final
-	$(MAKE) checks NETLIST_FINAL=$(BUILD)/flow/final.v SCAN_CHAINS=$(BUILD)/flow/scan_chains_tree.txt
+	$(MAKE) checks NETLIST_FINAL=$(BUILD)/flow/close.v SCAN_CHAINS=$(BUILD)/flow/scan_chains_tree.txt
 	signoff run $(CONFIG) -j $(THREADS)
 
 # CONTINUOUS INTEGRATION

@@ -102,7 +102,7 @@ set place_seed         1
 set setup_margin       0.0          ;# ps
 
 # CLOCK TREE
-set stages_with_tree     {cts route final eco}
+set stages_with_tree     {cts route final close eco}
 set macro_clock_pins     {clk wclk rclk}
 set cts_root_buffer      BUFx12_ASAP7_75t_R
 set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
@@ -117,6 +117,7 @@ set hold_margin          5.0        ;# ps, on top of the 8 ps hold uncertainty
 # FINAL
 set final_setup_margin   12.0       ;# ps, setup repair on extracted wires; the reroute took 7 ps (r11)
 set final_hold_margin    8.0        ;# ps, sign-off read hold 2.4 ps below the flow (r12)
+set close_setup_margin   10.0       ;# ps, sizing on the routed wires after the last hold pass (r17)
 set final_slew_margin    10         ;# percent of the slew limits, repair on extracted wires
 set final_neighbourhood  1.0        ;# um round a changed cell whose nets are routed again
 

@@ -13,7 +13,7 @@ foreach line [split [read $banned_file] "\n"] {
 }
 close $banned_file
 
-load_stage final {slow fast}
+load_stage close {slow fast}
 set_dont_use $banned_patterns
 
 set block [ord::get_db_block]

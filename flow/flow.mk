@@ -27,7 +27,8 @@ $(FLOW_BUILD)/place.odb:        flow/place.tcl $(FLOW_BUILD)/scan_stitch.odb
 $(FLOW_BUILD)/cts.odb:          flow/cts.tcl $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/route.odb:        flow/route.tcl $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/final.odb:        flow/final.tcl $(FLOW_BUILD)/route.odb
-$(FLOW_BUILD)/eco.odb:          flow/eco.tcl $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/close.odb:        flow/close.tcl $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/eco.odb:          flow/eco.tcl $(FLOW_BUILD)/close.odb
 
 $(FLOW_BUILD)/%.odb:
 	$(if $(PNR_CMD),,$(error PNR_CMD is not set: include tools/tools.mk first))
@@ -69,21 +70,23 @@ place-picture: $(FLOW_BUILD)/place.def
 
 cts: $(FLOW_BUILD)/cts.def $(FLOW_BUILD)/reports/cts_timing.rpt
 route: $(FLOW_BUILD)/route.def $(FLOW_BUILD)/reports/route_timing.rpt
-final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/final_timing.rpt \
-       $(FLOW_BUILD)/reports/final_shift_timing.rpt clock-report
+# The close stage ends the flow: its database is the one signed off.
+final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/reports/final_timing.rpt \
+       $(FLOW_BUILD)/close.def $(FLOW_BUILD)/close.gds $(FLOW_BUILD)/reports/close_timing.rpt \
+       $(FLOW_BUILD)/reports/close_shift_timing.rpt clock-report
 
 # GDS, MERGED WITH THE CELLS' LAYOUTS
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def scripts/merge_gds.sh
+$(FLOW_BUILD)/close.gds: $(FLOW_BUILD)/close.def scripts/merge_gds.sh
 	scripts/merge_gds.sh $< $@
 
-# SHIFT-MODE TIMING OF THE FINAL LAYOUT
-$(FLOW_BUILD)/reports/final_shift_timing.rpt: $(FLOW_BUILD)/final.odb flow/report.tcl $(SHIFT_SDC)
-	REPORT_STAGE=final REPORT_NAME=final_shift_timing FLOW_SDC=$(SHIFT_SDC) $(PNR_CMD) flow/report.tcl \
-	  > $(FLOW_BUILD)/logs/final_shift_report.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/final_shift_report.log; exit 1; }
+# SHIFT-MODE TIMING OF THE SIGNED-OFF LAYOUT
+$(FLOW_BUILD)/reports/close_shift_timing.rpt: $(FLOW_BUILD)/close.odb flow/report.tcl $(SHIFT_SDC)
+	REPORT_STAGE=close REPORT_NAME=close_shift_timing FLOW_SDC=$(SHIFT_SDC) $(PNR_CMD) flow/report.tcl \
+	  > $(FLOW_BUILD)/logs/close_shift_report.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/close_shift_report.log; exit 1; }
 	@head -n 4 $@
 
 # CLOCK TREE, ONE CORNER A SESSION
-CLOCK_STAGE ?= final
+CLOCK_STAGE ?= close
 clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb scripts/clock_report.tcl
 	@for corner in slow typical fast; do \
 	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(PNR_CMD) scripts/clock_report.tcl \

@@ -6,7 +6,7 @@ set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "sl
 # One corner a session, as sign-off times it: with several loaded, arrivals mix corners.
 load_stage $stage $corner
 set_routing_layers -signal $route_min-$route_max -clock $clock_min-$route_max
-if {$stage in {route final eco}} {
+if {$stage in {route final close eco}} {
   extract_wires clock_${stage}_${corner}
 } else {
   estimate_parasitics -placement

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/aosta_pbuf.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/close.def"
+gds = "build/flow/close.gds"
 
 # MODES
 [[mode]]
