@@ -83,6 +83,13 @@ type
     slices: array [0..QCAP-1] of Slice;
   end;
 
+  KeptHead: record            -- head of a claim that read ahead
+    valid: boolean;
+    q: Queue;
+    seq: Offset;
+    hslice: Slice;
+  end;
+
   ClaimQueue: record
     next: Offset;             -- next descriptor expected
     stale: boolean;           -- dropping picks until the re-pick arrives
@@ -95,6 +102,7 @@ type
     sched: array [Queue] of SchedQueue;
     table: array [Queue] of TableQueue;
     claim: array [Queue] of ClaimQueue;
+    kept: KeptHead;
     used: 0..RESEQ;
     expect: array [Queue] of Offset;
     entry: array [Entry] of Cell;
@@ -184,6 +192,10 @@ begin
         pt.reads[i].seq := pt.reads[i].seq - 1;
       endif;
     endfor;
+    if pt.kept.valid & pt.kept.q = q then
+      if pt.kept.seq = 0 then error "sent cell kept for a retry"; endif;
+      pt.kept.seq := pt.kept.seq - 1;
+    endif;
     if pt.cancel[q].valid then
       if pt.cancel[q].seq = 0 then error "cancel of a sent cell"; endif;
       pt.cancel[q].seq := pt.cancel[q].seq - 1;
@@ -281,18 +293,52 @@ begin
   endalias;
 end;
 
+-- The cancel waits with the kept head until the next descriptor shows
+-- whether a retry takes its place.
 procedure ReadAhead();
 begin
-  alias d: port.desc; cq: port.claim[port.desc.q] do
+  alias d: port.desc; cq: port.claim[port.desc.q]; k: port.kept do
     SendRead(d.q, d.seq + 1, AHEAD);
     cq.ahead := true;
     cq.busy := true;
     port.used := port.used + 1;
     cq.stale := true;
-    SendCancel(d.q, d.seq, true);
+    k.valid := true;
+    k.q := d.q;
+    k.seq := d.seq;
+    k.hslice := d.hslice;
     undefine d;
     d.valid := false;
   endalias;
+end;
+
+-- A pick of the queue that read ahead arrives while the cancel waits. Its
+-- descriptor is dropped and the kept head is offered in its place, with no
+-- cell behind. The scheduler never sees the read ahead.
+procedure TakeRetry();
+begin
+  alias d: port.desc; cq: port.claim[port.desc.q]; k: port.kept do
+    if d.seq != k.seq + 1 then
+      error "retry in place of a pick other than the cell read ahead";
+    endif;
+    cq.stale := false;
+    d.seq := k.seq;
+    d.hslice := k.hslice;
+    d.bvis := false;
+    undefine d.bslice;
+    undefine k;
+    k.valid := false;
+  endalias;
+end;
+
+-- Returns true when the descriptor takes part in the claim.
+function Claims(): boolean;
+begin
+  if port.kept.valid then
+    TakeRetry();
+    return true;
+  endif;
+  return !DropStale();
 end;
 
 procedure NoRead();
@@ -306,6 +352,11 @@ begin
     undefine d;
     d.valid := false;
   endalias;
+end;
+
+function RetryReady(): boolean;
+begin
+  return !port.kept.valid | port.desc.q = port.kept.q & !port.desc.repick;
 end;
 
 -- SCHEDULER RE-PICK
@@ -372,26 +423,41 @@ begin
   endalias;
 end;
 
-rule "claim of port 0 alone"
-  port.desc.valid
+rule "claim sends a waiting cancel"
+  port.kept.valid
 ==>
 begin
-  if !DropStale() then
+  SendCancel(port.kept.q, port.kept.seq, true);
+  undefine port.kept;
+  port.kept.valid := false;
+end;
+
+rule "claim of port 0 alone"
+  port.desc.valid & RetryReady()
+==>
+var retry: boolean;
+begin
+  retry := port.kept.valid;
+  if Claims() then
     ReadHead();
+    cover "retry of port 0 alone" retry;
   endif;
 end;
 
 -- Port 1 presents a head in slice rivalHead, and can read its cell behind in
--- the other slice when rivalAhead is set.
-ruleset rivalHead: Slice; rivalAhead: boolean do
+-- the other slice when rivalAhead is set. When only one port can read its cell
+-- behind, the pointer may stay (hold), as in the RTL, or move.
+ruleset rivalHead: Slice; rivalAhead: boolean; hold: boolean do
   rule "joint claim of both ports"
-    port.desc.valid
+    port.desc.valid & RetryReady()
   ==>
   var
     canAhead: array [Port] of boolean;
     keeper: Port;
+    retry: boolean;
   begin
-    if !DropStale() then
+    retry := port.kept.valid;
+    if Claims() then
       if port.desc.hslice != rivalHead then
         ReadHead();
       else
@@ -399,12 +465,14 @@ ruleset rivalHead: Slice; rivalAhead: boolean do
         canAhead[1] := rivalAhead;
         if canAhead[0] != canAhead[1] then
           if canAhead[0] then keeper := 1; else keeper := 0; endif;
+          if !hold then lastLoser := 1 - keeper; endif;
         else
           keeper := lastLoser;
+          lastLoser := 1 - keeper;
         endif;
-        lastLoser := 1 - keeper;
         if keeper = 0 then
           ReadHead();
+          cover "retry keeps its head" retry;
         elsif canAhead[0] then
           if port.desc.bslice = rivalHead then
             error "both ports read one slice";
@@ -412,6 +480,7 @@ ruleset rivalHead: Slice; rivalAhead: boolean do
           ReadAhead();
         else
           NoRead();
+          cover "retry without a read" retry;
         endif;
       endif;
     endif;
@@ -565,6 +634,8 @@ ruleset loser: Port do
         pt.cancel[q].valid := false;
         pt.free[q] := false;
       endfor;
+      undefine pt.kept;
+      pt.kept.valid := false;
       pt.used := 0;
       for e: Entry do
         undefine pt.entry[e];
@@ -620,6 +691,9 @@ cover "cancel not yet taken while another pick of the queue is out"
 
 cover "entry release not yet taken"
   exists q: Queue do port.free[q] endexists;
+
+cover "cancel waiting for the next descriptor"
+  port.kept.valid & port.desc.valid;
 
 cover "skid full"
   port.count = SKID + 1;

@@ -66,6 +66,13 @@ type
     q: Queue;
   end;
 
+  KeptHead: record            -- head of a claim that read ahead
+    valid: boolean;
+    q: Queue;
+    seq: Offset;
+    slice: Slice;
+  end;
+
   QueueState: record
     head: Offset;             -- oldest cell not yet read
     dep: Offset;              -- departure pointer
@@ -81,6 +88,7 @@ var
   queue: array [Queue] of QueueState;
   pick: PickReg;
   cancel: CancelReg;
+  kept: KeptHead;
   claim: ClaimReg;
   lastLoser: Port;
   sliceIn: array [Slice] of CellReg;
@@ -163,6 +171,46 @@ begin
          (queue[a].tail - queue[a].dep = queue[b].tail - queue[b].dep & b = pointer);
 end;
 
+-- CLAIM OFFER
+
+function Retry(): boolean;
+begin
+  return pick.valid & cancel.valid & cancel.q = pick.q & kept.valid & credits > 0;
+end;
+
+-- The head that port 0 offers at the joint claim: a retry from the kept head,
+-- or the pick unless it is dropped.
+function Offer(): PickReg;
+var offer: PickReg;
+begin
+  undefine offer;
+  offer.valid := false;
+  if Retry() then
+    offer.valid := true;
+    offer.q := kept.q;
+    offer.seq := kept.seq;
+    offer.hslice := kept.slice;
+    offer.bvis := false;
+  elsif pick.valid & !(cancel.valid & cancel.q = pick.q) then
+    offer := pick;
+  endif;
+  return offer;
+end;
+
+function CanAhead(offer: PickReg): boolean;
+begin
+  return offer.bvis & !queue[offer.q].busy & used < RESEQ & offer.bslice != offer.hslice;
+end;
+
+-- True when the heads share a slice and only one port can read its cell
+-- behind, the one case in which the pointer may either stay or move.
+function Split(rivalHead: Slice; rivalAhead: boolean): boolean;
+var offer: PickReg;
+begin
+  offer := Offer();
+  return offer.valid & offer.hslice = rivalHead & CanAhead(offer) != rivalAhead;
+end;
+
 -- OUTPUT PATH
 
 procedure Push(q: Queue; seq: Offset);
@@ -207,6 +255,10 @@ begin
     if claim.seq = 0 then error "sent cell claimed again"; endif;
     claim.seq := claim.seq - 1;
   endif;
+  if kept.valid & kept.q = q then
+    if kept.seq = 0 then error "sent cell kept for a retry"; endif;
+    kept.seq := kept.seq - 1;
+  endif;
   for s: Slice do
     if sliceIn[s].valid & sliceIn[s].q = q then
       if sliceIn[s].seq = 0 then error "sent cell read again"; endif;
@@ -237,9 +289,12 @@ end;
 
 -- ONE CLOCK CYCLE
 
-procedure Clock(ready: boolean; rival: boolean; rivalHead: Slice; rivalAhead: boolean);
+procedure Clock(ready: boolean; rival: boolean; rivalHead: Slice; rivalAhead: boolean;
+                hold: boolean);
 var
   killed: boolean;
+  retry: boolean;
+  offer: PickReg;
   active: array [Port] of boolean;
   canAhead: array [Port] of boolean;
   outcome: array [Port] of Outcome;
@@ -260,27 +315,42 @@ begin
   -- STALE PICK
   killed := pick.valid & cancel.valid & cancel.q = pick.q;
 
+  -- RETRY
+  retry := Retry();
+  offer := Offer();
+  if retry then
+    if pick.q != kept.q | pick.seq != kept.seq + 1 then
+      error "retry in place of a pick other than the cell read ahead";
+    endif;
+    -- The failed claim rewound the queue at its own edge. A retry takes the
+    -- rewind back before the scheduler looks, which is the same as deferring it.
+    queue[kept.q].dep := pick.seq + 1;
+    queue[kept.q].repick := false;
+  endif;
+
   -- JOINT CLAIM
-  active[0] := pick.valid & !killed;
+  active[0] := offer.valid;
   active[1] := rival;
   canAhead[0] := false;
   if active[0] then
-    canAhead[0] := pick.bvis & !queue[pick.q].busy & used < RESEQ & pick.bslice != pick.hslice;
+    canAhead[0] := CanAhead(offer);
   endif;
   canAhead[1] := rival & rivalAhead;
   for p: Port do
     if active[p] then outcome[p] := READ_HEAD; else outcome[p] := IDLE; endif;
   endfor;
   if active[0] & active[1] then
-    if pick.hslice = rivalHead then
+    if offer.hslice = rivalHead then
       -- A port that can read its cell behind yields the head; otherwise the
       -- port that lost the last conflict keeps its head.
       if canAhead[0] != canAhead[1] then
         if canAhead[0] then winner := 1; else winner := 0; endif;
+        -- The pointer may stay here, as in the RTL, or move.
+        if !hold then lastLoser := 1 - winner; endif;
       else
         winner := lastLoser;
+        lastLoser := 1 - winner;
       endif;
-      lastLoser := 1 - winner;
       if canAhead[1 - winner] then
         outcome[1 - winner] := READ_AHEAD;
       else
@@ -434,25 +504,27 @@ begin
   endif;
 
   -- CLAIM REGISTERS
-  if killed then
+  if killed & !retry then
     credits := credits + 1;
   endif;
   undefine claim;
   claim.valid := false;
   undefine cancel;
   cancel.valid := false;
+  undefine kept;
+  kept.valid := false;
   if outcome[0] != IDLE then
-    q := pick.q;
+    q := offer.q;
     alias qs: queue[q] do
       switch outcome[0]
       case READ_HEAD:
-        if pick.seq != qs.head then
+        if offer.seq != qs.head then
           error "claim of a cell that is not its queue's head";
         endif;
         claim.valid := true;
         claim.q := q;
-        claim.seq := pick.seq;
-        claim.slice := pick.hslice;
+        claim.seq := offer.seq;
+        claim.slice := offer.hslice;
         claim.kind := HEAD;
         if qs.ahead then
           qs.head := qs.head + 2;
@@ -463,14 +535,18 @@ begin
         endif;
         qs.ahead := false;
       case READ_AHEAD:
-        if pick.seq != qs.head then
+        if offer.seq != qs.head then
           error "read ahead of a cell that is not its queue's head";
         endif;
         claim.valid := true;
         claim.q := q;
-        claim.seq := pick.seq + 1;
-        claim.slice := pick.bslice;
+        claim.seq := offer.seq + 1;
+        claim.slice := offer.bslice;
         claim.kind := AHEAD;
+        kept.valid := true;
+        kept.q := q;
+        kept.seq := offer.seq;
+        kept.slice := offer.hslice;
         qs.ahead := true;
         qs.busy := true;
         used := used + 1;
@@ -544,12 +620,12 @@ end;
 
 -- The clock and the inputs that arrive at its edge are separate steps, so
 -- the clock runs once for each out_ready value and not for each input choice.
-ruleset ready: boolean; rival: boolean; rivalHead: Slice; rivalAhead: boolean do
+ruleset ready: boolean; rival: boolean; rivalHead: Slice; rivalAhead: boolean; hold: boolean do
   rule "clock"
-    step = CLOCK & (rival | !rivalAhead)
+    step = CLOCK & (rival | !rivalAhead) & (!hold | rival & Split(rivalHead, rivalAhead))
   ==>
   begin
-    Clock(ready, rival, rivalHead, rivalAhead);
+    Clock(ready, rival, rivalHead, rivalAhead, hold);
     step := ARRIVE;
   end;
 endruleset;
@@ -589,6 +665,8 @@ ruleset q: Queue do
     pick.valid := false;
     undefine cancel;
     cancel.valid := false;
+    undefine kept;
+    kept.valid := false;
     undefine claim;
     claim.valid := false;
     lastLoser := 0;
@@ -663,6 +741,15 @@ cover "skid full"
 cover "re-picks of both queues waiting"
   RESEQ = 1 | forall q: Queue do queue[q].repick endforall;
 
-cover "claim slot lost to a cancelled pick"
-  !claim.valid & pick.valid &
-  exists s: Slice do sliceIn[s].valid & sliceIn[s].kind = AHEAD & sliceIn[s].q = pick.q endexists;
+cover "retry reads its head"
+  claim.valid & claim.kind = HEAD &
+  exists s: Slice do
+    sliceIn[s].valid & sliceIn[s].kind = AHEAD & sliceIn[s].q = claim.q & sliceIn[s].seq = claim.seq + 1
+  endexists;
+
+cover "retry without a read"
+  cancel.valid & !claim.valid &
+  exists s: Slice do sliceIn[s].valid & sliceIn[s].kind = AHEAD & sliceIn[s].q = cancel.q endexists;
+
+cover "no retry while picks are stopped"
+  kept.valid & credits = 0 & pick.valid & pick.q = kept.q;
