@@ -25,6 +25,7 @@ module aosta_pbuf_tb;
   localparam int    HELD_OUTSIDE_MAX = 24;     // cells of one port out of the slices: skid, resequencer, reads
   localparam int    RESEQ_MAX        = 6;      // top of the resequencer depth range
   localparam int    POOL_ENTRIES     = 5 + 5;  // RESEQ_DEPTH + 5 at the default depth
+  localparam int    PROGRESS_CYCLES  = 10;     // longest wait of a port that holds cells, ready high
   localparam int    MAX_ERRORS       = 20;
   localparam int    ERROR_GRACE      = 200;    // cycles a failing run goes on, to show what follows
   localparam real   APB_PERIOD_NS    = 10.0;
@@ -40,6 +41,7 @@ module aosta_pbuf_tb;
   localparam int PICK_EGRESS = 2;
   localparam int PICK_STRIDE = 3;
   localparam int PICK_SET    = 4;
+  localparam int PICK_HOT    = 5;   // the shorter of two hot queues kept below full, or now and then a filler
 
   // egress ready patterns
   localparam int READY_HIGH   = 0;
@@ -205,6 +207,8 @@ module aosta_pbuf_tb;
   int       gen_queue [2];
   int       gen_step [2];
   int       gen_set [2][$];
+  int       hot_queues [2];
+  int       hot_filler_permille;
   int       eop_permille;
   int       withdraw_permille;
   request_t requests [2][$];
@@ -231,9 +235,17 @@ module aosta_pbuf_tb;
   longint accept_log [2];
   longint same_edge_pairs;
   bit     latency_on;
+  int     latency_port;             // -1 logs both egress ports
   int     latency_log [$];
   int     latency_seq_log [$];
   bit     rank_check_on;
+  bit     queue_log_on;             // serials leaving queue 5
+  logic [31:0] queue_log [$];
+  bit     header_watch_on;
+  bit     gap_watch_on;
+  int     gap_run [2];
+  int     longest_gap [2];
+  longint header_waits;             // cycles with both ingress ports offering and held off
   int     rank_long_queue;
   int     rank_short_queue;
   int     rank_margin;
@@ -289,27 +301,38 @@ module aosta_pbuf_tb;
       "registers":   return 30000;
       "workload":    return 12000;
       "stalls":      return 12000;
-      "egress_stall": return 9000;
+      "egress_stall": return 16000;
       "apb_reset":   return 6000;
-      "same_queue":  return 6000;
+      "same_queue":  return 10000;
+      "hot_queue":   return 9000;
       default:       return 8000;
     endcase
   endfunction
 
   // CORE RESET
-  // The buffer discards its cells and its counters restart, so the model does the same.
-  always @(negedge rst_n) begin
+  // Edge S is the first one that samples rst_n low. Transfers at S and S+1 are normal, the cells taken
+  // there are discarded with the rest, and the ports stay closed from S+2 until the release.
+  int     reset_edges;              // consecutive clk edges that sampled rst_n low
+  longint reset_start_cycle;        // edge S of the last core reset
+  longint reset_edge_accepts [2];  // cells taken at edges S and S+1
+  longint reset_edge_deliveries [2];
+
+  function automatic void discard_on_reset();
     ref_model.clear();
     for (int p = 0; p < 2; p++) begin
       in_count[p] = 0;
       out_count[p] = 0;
       hold_valid[p] = 1'b0;
     end
-  end
+  endfunction
 
   // EDGE WORK
   always @(posedge clk) begin
     cycle++;
+    reset_edges = rst_n === 1'b1 ? 0 : reset_edges + 1;
+    if (reset_edges == 1) begin
+      reset_start_cycle = cycle;
+    end
 
     // outputs known after reset
     if (armed) begin
@@ -323,8 +346,8 @@ module aosta_pbuf_tb;
       end
     end
 
-    // no port moves a cell during a core reset
-    if (armed && rst_n !== 1'b1) begin
+    // no port moves a cell from edge S+2 of a core reset
+    if (armed && reset_edges >= 3) begin
       if (in_ready !== 2'b00) begin
         fail($sformatf("in_ready %b during core reset", in_ready));
       end
@@ -337,6 +360,9 @@ module aosta_pbuf_tb;
     for (int p = 0; p < 2; p++) begin
       if (in_valid[p] && in_ready[p] === 1'b1) begin
         ref_model.accept(p, in_queue[p], in_data[p], in_eop[p], cycle);
+        if (reset_edges == 1 || reset_edges == 2) begin
+          reset_edge_accepts[reset_edges - 1]++;
+        end
         in_count[p]++;
         accepted_total[p]++;
         last_accept_cycle[p] = cycle;
@@ -348,10 +374,13 @@ module aosta_pbuf_tb;
     if (in_valid == 2'b11 && in_ready === 2'b11 && in_queue[0] == in_queue[1]) begin
       same_edge_pairs++;
     end
+    if (header_watch_on && in_valid == 2'b11 && in_ready === 2'b00) begin
+      header_waits++;
+    end
 
     // egress handshakes and stability
     for (int p = 0; p < 2; p++) begin
-      if (hold_valid[p] && rst_n === 1'b1) begin
+      if (hold_valid[p]) begin
         if (out_valid[p] !== 1'b1) begin
           fail($sformatf("egress %0d: out_valid fell before the cell was taken (queue %0d serial %0d)", p,
                          hold_queue[p], hold_data[p][31:0]));
@@ -360,7 +389,7 @@ module aosta_pbuf_tb;
                          hold_data[p][31:0], out_data[p][31:0]));
         end
       end
-      hold_valid[p] = rst_n === 1'b1 && out_valid[p] === 1'b1 && !out_ready[p];
+      hold_valid[p] = reset_edges < 2 && out_valid[p] === 1'b1 && !out_ready[p];
       hold_data[p]  = out_data[p];
       hold_queue[p] = out_queue[p];
       hold_eop[p]   = out_eop[p];
@@ -380,14 +409,34 @@ module aosta_pbuf_tb;
         end
         out_count[p]++;
         delivered_total[p]++;
+        if (reset_edges == 1 || reset_edges == 2) begin
+          reset_edge_deliveries[reset_edges - 1]++;
+        end
         last_delivery_cycle[p] = cycle;
         if (window_on) begin
           window_count[p]++;
         end
-        if (latency_on) begin
+        if (queue_log_on && out_queue[p] == 5'd5) begin
+          queue_log.push_back(out_data[p][31:0]);
+        end
+        if (latency_on && (latency_port < 0 || latency_port == p)) begin
           latency_log.push_back(latency);
           latency_seq_log.push_back(seq);
         end
+      end
+    end
+
+    if (reset_edges == 2) begin
+      discard_on_reset();
+    end
+
+    // cycles in which a port holds cells and is ready, yet sends none
+    for (int p = 0; p < 2; p++) begin
+      if (gap_watch_on && out_ready[p] && !(out_valid[p] === 1'b1) && held_for(p) > 0) begin
+        gap_run[p]++;
+        longest_gap[p] = gap_run[p] > longest_gap[p] ? gap_run[p] : longest_gap[p];
+      end else begin
+        gap_run[p] = 0;
       end
     end
 
@@ -405,9 +454,11 @@ module aosta_pbuf_tb;
           in_requested[p] = 1'b1;
           offer = 1'b1;
         end else if (gen_on[p] && chance(0, gen_permille[p])) begin
-          request.queue = pick_queue(p);
+          int q;
+          q = pick_queue(p);
+          request.queue = 5'(q);
           request.eop = chance(0, eop_permille);
-          offer = 1'b1;
+          offer = q >= 0;
         end
         if (offer) begin
           logic [255:0] data;
@@ -449,7 +500,8 @@ module aosta_pbuf_tb;
     end
   end
 
-  function automatic logic [4:0] pick_queue(int p);
+  // A negative queue offers nothing in this cycle.
+  function automatic int pick_queue(int p);
     int q;
     case (gen_pick[p])
       PICK_FIXED:  q = gen_queue[p];
@@ -459,19 +511,37 @@ module aosta_pbuf_tb;
         gen_queue[p] = (gen_queue[p] + gen_step[p]) % 32;
       end
       PICK_SET:    q = gen_set[p][below(0, gen_set[p].size())];
+      PICK_HOT: begin
+        if (chance(0, hot_filler_permille)) begin
+          q = gen_set[p][below(0, gen_set[p].size())];
+        end else begin
+          int count [2];
+          for (int h = 0; h < 2; h++) begin
+            count[h] = ref_model.held[hot_queues[h]] + int'(in_valid[1 - p] && in_queue[1 - p] == 5'(hot_queues[h]));
+          end
+          q = count[0] == count[1] ? hot_queues[below(0, 2)] : hot_queues[count[0] < count[1] ? 0 : 1];
+          if (count[0] >= QUEUE_CELLS - 1 && count[1] >= QUEUE_CELLS - 1) begin
+            q = -1;
+          end
+        end
+      end
       default:     q = below(0, 32);
     endcase
-    return 5'(q);
+    return q;
   endfunction
 
   // APB MONITOR
+  // Edge T is the first apb_pclk edge that samples apb_presetn low. A transfer may still end at T and T+1.
+  int apb_reset_edges;
+
   always @(posedge apb_pclk) begin
+    apb_reset_edges = apb_presetn === 1'b1 ? 0 : apb_reset_edges + 1;
     if (apb_armed) begin
       if ($isunknown(apb_pready)) begin
         fail("unknown apb_pready");
       end
-      if (apb_presetn !== 1'b1 && apb_pready !== 1'b0) begin
-        fail("apb_pready high during APB reset");
+      if (apb_reset_edges >= 3 && apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready high at edge T+%0d of an APB reset", apb_reset_edges - 1));
       end
       if (apb_psel && apb_penable && apb_pready === 1'b1 && $isunknown({apb_prdata, apb_pslverr})) begin
         fail("unknown apb_prdata or apb_pslverr at the end of a transfer");
@@ -479,6 +549,41 @@ module aosta_pbuf_tb;
       if (apb_pready === 1'b1 && !(apb_psel && apb_penable)) begin
         fail($sformatf("apb_pready high outside an access phase (psel %b penable %b)", apb_psel, apb_penable));
       end
+    end
+  end
+
+  // HANDSHAKE PINS BETWEEN EDGES
+  // The value seen just after an edge has settled must hold in the middle of the cycle and just before the
+  // next edge, also while a reset falls between edges.
+  localparam real PIN_SETTLE_NS = 0.020;
+  localparam real PIN_EARLY_NS  = 0.005;
+
+  always @(posedge clk) begin
+    logic [3:0] settled;
+    #(PIN_SETTLE_NS * 1.0ns);
+    settled = {in_ready, out_valid};
+    @(negedge clk);
+    if (armed && {in_ready, out_valid} !== settled) begin
+      fail($sformatf("in_ready/out_valid moved from %b to %b in the middle of a clk cycle", settled,
+                     {in_ready, out_valid}));
+    end
+    #(half_period - PIN_EARLY_NS * 1.0ns);
+    if (armed && {in_ready, out_valid} !== settled) begin
+      fail($sformatf("in_ready/out_valid moved from %b to %b just before a clk edge", settled, {in_ready, out_valid}));
+    end
+  end
+
+  always @(posedge apb_pclk) begin
+    logic settled;
+    #(PIN_SETTLE_NS * 1.0ns);
+    settled = apb_pready;
+    @(negedge apb_pclk);
+    if (apb_armed && apb_pready !== settled) begin
+      fail($sformatf("apb_pready moved from %b to %b in the middle of an apb_pclk cycle", settled, apb_pready));
+    end
+    #(apb_half_period - PIN_EARLY_NS * 1.0ns);
+    if (apb_armed && apb_pready !== settled) begin
+      fail($sformatf("apb_pready moved from %b to %b just before an apb_pclk edge", settled, apb_pready));
     end
   end
 
@@ -826,9 +931,58 @@ module aosta_pbuf_tb;
       cycles(5);
     end
     latency_on = 1'b0;
-
     $display("FIGURE empty_queue_latency_cycles %0d", worst);
+
+    // Lone cells for egress 0 while egress 1 serves a backlogged queue. A read lost at the joint claim delays
+    // a visible cell by up to four cycles, 15 from acceptance.
+    contended_latency();
     check_counters("latency");
+  endtask
+
+  task automatic contended_latency();
+    int worst;
+    int slowed;
+    int waited;
+    localparam int CONTENDED_LIMIT = 15;
+
+    hot_queues = '{16 + 3, 16 + 12};
+    gen_set[1] = '{16 + 7};
+    hot_filler_permille = 100;
+    generate_on(1, 1000, PICK_HOT, 0);
+    cycles(150);
+    latency_port = 0;
+    latency_on = 1'b1;
+    worst = 0;
+    slowed = 0;
+    for (int i = 0; i < 80; i++) begin
+      latency_log.delete();
+      latency_seq_log.delete();
+      send(0, below(1, 16), 1'b1);
+      waited = 0;
+      while (latency_log.size() == 0 && waited < 60) begin
+        cycles(1);
+        waited++;
+      end
+      if (latency_log.size() != 1) begin
+        fail($sformatf("latency: lone cell %0d for egress 0 gave %0d deliveries in %0d cycles", i,
+                       latency_log.size(), waited));
+      end else begin
+        worst = latency_log[0] > worst ? latency_log[0] : worst;
+        slowed += latency_log[0] > 11 ? 1 : 0;
+        if (latency_log[0] > CONTENDED_LIMIT) begin
+          fail($sformatf("latency: lone cell for egress 0 took %0d cycles beside a busy egress 1", latency_log[0]));
+        end
+      end
+      cycles(below(1, 6));
+    end
+    latency_on = 1'b0;
+    latency_port = -1;
+    $display("latency: beside a busy egress 1, %0d of 80 lone cells took more than 11 cycles, the slowest %0d", slowed,
+             worst);
+    if (slowed == 0) begin
+      fail("latency: no lone cell met a slice conflict beside a busy egress 1");
+    end
+    drain(500, "latency contended");
   endtask
 
   // One queue per port at one cell per cycle.
@@ -861,8 +1015,76 @@ module aosta_pbuf_tb;
       end
     end
     drain(500, "hot_queue pair");
+    hot_pair_random();
     check_counters("hot_queue");
     check_empty("hot_queue");
+  endtask
+
+  // One backlogged queue on each egress port, with filler cells of other queues sent at random among them,
+  // so that the allocator places consecutive cells of a queue in irregular slices and the two heads meet in
+  // one slice in about a sixth of the cycles. The fillers stay shorter than the hot queues and wait. The hot
+  // queues are kept below 64, so that no cell waits in an ingress header.
+  task automatic hot_pair_random();
+    longint      counts [2];
+    logic [31:0] ahead_before [2];
+    logic [31:0] ahead_after [2];
+    real         share [2];
+    real         figure;
+    int          waited;
+    localparam int WINDOW = 600;
+
+    hot_queues = '{2, 16 + 9};
+    gen_set[0].delete();
+    for (int q = 0; q < 32; q++) begin
+      if (q != hot_queues[0] && q != hot_queues[1]) begin
+        gen_set[0].push_back(q);
+      end
+    end
+    gen_set[1] = gen_set[0];
+    reg_read(REG_OUT0_AHEAD, ahead_before[0]);
+    reg_read(REG_OUT1_AHEAD, ahead_before[1]);
+
+    // fill both queues with the egress ports disabled
+    reg_write(REG_CTRL, CTRL_RESET & ~32'hC);
+    hot_filler_permille = 150;
+    generate_on(0, 1000, PICK_HOT, 0);
+    generate_on(1, 1000, PICK_HOT, 0);
+    waited = 0;
+    while ((ref_model.held[hot_queues[0]] < QUEUE_CELLS - 1 || ref_model.held[hot_queues[1]] < QUEUE_CELLS - 1)
+           && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+
+    // release and keep both queues topped up, with fewer fillers
+    hot_filler_permille = 40;
+    reg_write(REG_CTRL, CTRL_RESET);
+    cycles(40);
+    measure_window(WINDOW, counts);
+    stop_traffic();
+    reg_read(REG_OUT0_AHEAD, ahead_after[0]);
+    reg_read(REG_OUT1_AHEAD, ahead_after[1]);
+    for (int p = 0; p < 2; p++) begin
+      share[p] = percent(counts[p], WINDOW);
+    end
+    figure = share[0] < share[1] ? share[0] : share[1];
+    $display("hot_queue: random pair, queue %0d %0.2f%%, queue %0d %0.2f%% over %0d cycles, %0d and %0d cells read ahead",
+             hot_queues[0], share[0], hot_queues[1], share[1], WINDOW, ahead_after[0] - ahead_before[0],
+             ahead_after[1] - ahead_before[1]);
+    $display("FIGURE hot_pair_random_pct %0.2f", figure);
+    if (figure < THROUGHPUT_GOAL) begin
+      fail($sformatf("hot_queue: random pair delivered %0.2f%% on the lower port, below %0.1f%%", figure,
+                     THROUGHPUT_GOAL));
+    end
+
+    // Reads ahead happen only when the two heads share a slice, so they show that the cells were spread.
+    for (int p = 0; p < 2; p++) begin
+      if (ahead_after[p] - ahead_before[p] < 10) begin
+        fail($sformatf("hot_queue: random pair, egress %0d read only %0d cells ahead, the heads seldom met", p,
+                       ahead_after[p] - ahead_before[p]));
+      end
+    end
+    drain(1500, "hot_queue random pair");
   endtask
 
   // SLICE STEERING
@@ -875,7 +1097,7 @@ module aosta_pbuf_tb;
   int filler_next;
   int skid_cells [2];
   int skid_queue [2];
-  int steered_queue [2];            // target queues, which the fillers avoid
+  int steered_queue [$];            // target queues, which the fillers avoid
   longint ahead_seen [2];           // OUT*_AHEAD at the end of the last case
   int conflict_cases;
 
@@ -961,13 +1183,22 @@ module aosta_pbuf_tb;
     end
   endtask
 
+  function automatic bit is_steered(int q);
+    foreach (steered_queue[i]) begin
+      if (steered_queue[i] == q) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic send_filler(string where);
     int q;
     int slice;
     do begin
       q = filler_next;
       filler_next = (filler_next + 1) % 32;
-    end while (q == skid_queue[0] || q == skid_queue[1] || q == steered_queue[0] || q == steered_queue[1]);
+    end while (q == skid_queue[0] || q == skid_queue[1] || is_steered(q));
     filler_count[q]++;
     place_cell(q / 16, q, where, slice);
   endtask
@@ -1117,6 +1348,135 @@ module aosta_pbuf_tb;
     conflict_cases++;
   endtask
 
+  // Slice patterns of the egress ordering traces. Each cell goes into the target slice or away from it, in the
+  // order listed, while both egress ports are stalled, and both ports start on the same edge. The traces
+  // make their cells visible one or two per cycle and set port 1's claims cycle by cycle. Through the pins
+  // all cells are visible when the ports start and the ranking chooses the picks, so these cases repeat the
+  // slice pattern and the contest and not the exact cycles. Order, loss and duplication are checked by the
+  // model, and progress by the time each port takes to send its traced cells.
+  typedef struct {
+    int queue;
+    bit in_target;
+  } traced_t;
+
+  task automatic traced_case(string name, traced_t cells [$], int ahead_min [2]);
+    int          target;
+    int          longest;
+    int          count [32];
+    logic [31:0] ahead [2];
+    longint      release_cycle;
+    int          waited;
+    string       where;
+
+    where = $sformatf("conflicts trace %s", name);
+    steered_queue.delete();
+    count = '{default: 0};
+    foreach (cells[i]) begin
+      if (!is_steered(cells[i].queue)) begin
+        steered_queue.push_back(cells[i].queue);
+      end
+    end
+    skid_queue = '{14, 30};
+    all_ready(READY_LOW);
+    fill_skids();
+    filler_count = '{default: 0};
+    target = -1;
+    foreach (cells[i]) begin
+      place(cells[i].queue / 16, cells[i].queue, cells[i].in_target, target, where);
+      count[cells[i].queue]++;
+    end
+
+    // Fillers outrank nothing: each traced queue is made longer than every filler queue, with cells behind.
+    longest = 0;
+    foreach (filler_count[q]) begin
+      longest = filler_count[q] > longest ? filler_count[q] : longest;
+    end
+    foreach (steered_queue[i]) begin
+      while (count[steered_queue[i]] <= longest) begin
+        send_one(steered_queue[i] / 16, steered_queue[i]);
+        count[steered_queue[i]]++;
+      end
+    end
+
+    all_ready(READY_HIGH);
+    release_cycle = cycle;
+    longest_gap = '{0, 0};
+    gap_watch_on = 1'b1;
+    waited = 0;
+    while (traced_held() > 0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    gap_watch_on = 1'b0;
+    $display("%s: traced cells sent %0d cycles after the release, longest wait %0d and %0d cycles", where,
+             cycle - release_cycle, longest_gap[0], longest_gap[1]);
+    if (traced_held() > 0) begin
+      fail($sformatf("%s: %0d traced cells left after %0d cycles", where, traced_held(), waited));
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (longest_gap[p] > PROGRESS_CYCLES) begin
+        fail($sformatf("%s: egress %0d held cells for %0d cycles with ready high and sent none", where, p,
+                       longest_gap[p]));
+      end
+    end
+    drain(1000, where);
+    reg_read(REG_OUT0_AHEAD, ahead[0]);
+    reg_read(REG_OUT1_AHEAD, ahead[1]);
+    for (int p = 0; p < 2; p++) begin
+      longint step;
+      step = longint'(ahead[p]) - ahead_seen[p];
+      ahead_seen[p] = longint'(ahead[p]);
+      $display("%s: egress %0d read %0d cells ahead", where, p, step);
+      if (step < longint'(ahead_min[p])) begin
+        fail($sformatf("%s: egress %0d read %0d cells ahead of their head, expected at least %0d", where, p, step,
+                       ahead_min[p]));
+      end
+    end
+    steered_queue.delete();
+  endtask
+
+  function automatic int traced_held();
+    int total;
+    total = 0;
+    foreach (steered_queue[i]) begin
+      total += ref_model.held[steered_queue[i]];
+    end
+    return total;
+  endfunction
+
+  // Queues Q and R are on egress 0, P on egress 1, and 1 places a cell in the target slice A, 0 in another.
+  task automatic traced_cases();
+    localparam int Q = 1;
+    localparam int R = 2;
+    localparam int P = 16 + 5;
+    int      queues [5] = '{3, 4, 6, 7, 8};
+    traced_t cells [$];
+
+    // case 2: a read ahead, then the re-pick of the head loses again
+    cells = '{'{Q, 1}, '{R, 1}, '{P, 1}, '{R, 0}, '{Q, 1}, '{P, 1}, '{R, 1}, '{P, 1}, '{P, 1}};
+    traced_case("2, a second lost claim", cells, '{1, 0});
+
+    // case 3: the pick after a read ahead is of the same queue
+    cells = '{'{Q, 1}, '{P, 1}, '{Q, 0}, '{P, 1}, '{Q, 1}, '{P, 1}, '{Q, 0}, '{P, 1}};
+    traced_case("3, a repeat pick after a read ahead", cells, '{1, 0});
+
+    // case 6: a read ahead held in each of five queues, against heads of port 1 in the same slice
+    cells.delete();
+    foreach (queues[i]) begin
+      cells.push_back('{queues[i], 1'b1});
+      cells.push_back('{P, 1'b1});
+      cells.push_back('{queues[i], 1'b0});
+    end
+    foreach (queues[i]) begin
+      cells.push_back('{queues[i], 1'b1});
+    end
+    traced_case("6, every pool entry in use", cells, '{1, 0});
+
+    // case 7: repeated contests on one slice, and both ports progress
+    cells = '{'{Q, 1}, '{P, 1}, '{P, 0}, '{R, 1}, '{R, 1}, '{P, 1}, '{Q, 1}, '{P, 1}, '{P, 1}};
+    traced_case("7, repeated contests on one slice", cells, '{0, 0});
+  endtask
+
   // The read past a blocked head, on every queue of both egress ports.
   task automatic test_conflicts();
     eop_permille = 300;
@@ -1131,6 +1491,7 @@ module aosta_pbuf_tb;
       conflict_case("port 1 reads ahead", (k + 5) % 16, 16 + k, '{1, 1}, '{1, 0}, '{0, 2, 3, 1}, '{0, 1});
       conflict_case("port 0 reads ahead", k, 16 + (k + 11) % 16, '{1, 0}, '{1, 1}, '{2, 0, 1, 3}, '{1, 0});
     end
+    traced_cases();
     $display("conflicts: %0d cells read ahead on egress 0 and %0d on egress 1", ahead_seen[0], ahead_seen[1]);
     check_counters("conflicts");
     check_empty("conflicts");
@@ -1412,10 +1773,105 @@ module aosta_pbuf_tb;
     end
     drain(3000, "egress_stall");
 
+    pool_release();
     ranked_order(0, 7, 12, 3);
     ranked_order(1, 9, 4, 13);
     check_counters("egress_stall");
     check_empty("egress_stall");
+  endtask
+
+  // One hot queue per egress port with cells spread over the slices, so that the heads meet and cells are
+  // read ahead. Each port in turn is held stalled for long and released. A stalled port takes at most its
+  // output register and pool out of the slices, and once released it sends a cell at every edge while it
+  // has cells. Whether a read-ahead cell sits in the pool at a given release is left to chance, and the
+  // reads ahead are counted over the whole case.
+  task automatic pool_release();
+    logic [31:0] ahead_before [2];
+    logic [31:0] ahead_after [2];
+    logic [31:0] value;
+    int          gaps;
+    localparam int ROUNDS = 8;
+    localparam int NO_GAP_CYCLES = 20;
+
+    hot_queues = '{11, 16 + 4};
+    gen_set[0].delete();
+    for (int q = 0; q < 32; q++) begin
+      if (q != hot_queues[0] && q != hot_queues[1]) begin
+        gen_set[0].push_back(q);
+      end
+    end
+    gen_set[1] = gen_set[0];
+    hot_filler_permille = 60;
+    reg_read(REG_OUT0_AHEAD, ahead_before[0]);
+    reg_read(REG_OUT1_AHEAD, ahead_before[1]);
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      int     p;
+      int     waited;
+      longint sent;
+      string  where;
+      p = round % 2;
+      where = $sformatf("egress_stall pool round %0d, egress %0d", round, p);
+      all_ready(READY_HIGH);
+      generate_on(0, 1000, PICK_HOT, 0);
+      generate_on(1, 1000, PICK_HOT, 0);
+      cycles(60 + below(1, 40));
+      ready_mode[p] = READY_LOW;
+
+      // The first round on each port counts the cells out of the slices once the other port is empty.
+      if (round < 2) begin
+        int in_slices;
+        stop_traffic();
+        waited = 0;
+        while ((held_for(1 - p) > 0 || in_valid != 2'b00) && waited < 400) begin
+          cycles(1);
+          waited++;
+        end
+        cycles(20);
+        in_slices = 0;
+        for (int s = 0; s < 6; s++) begin
+          reg_read(REG_SLICE_OCC + 12'(4 * s), value);
+          in_slices += int'(value);
+        end
+        $display("%s: the stalled port took %0d cells out of the slices", where, held_for(p) - in_slices);
+        if (held_for(1 - p) > 0 || held_for(p) - in_slices > POOL_ENTRIES + 1 || held_for(p) - in_slices < 1) begin
+          fail($sformatf("%s: stalled port took %0d cells out of the slices, with %0d cells of the other port left",
+                         where, held_for(p) - in_slices, held_for(1 - p)));
+        end
+        generate_on(0, 1000, PICK_HOT, 0);
+        generate_on(1, 1000, PICK_HOT, 0);
+      end
+      cycles(150 + below(1, 100));
+
+      // release: one cell per edge from the first edge with ready high
+      if (held_for(p) < NO_GAP_CYCLES + 10) begin
+        fail($sformatf("%s: only %0d cells held at the release", where, held_for(p)));
+      end
+      ready_mode[p] = READY_HIGH;
+      waited = 0;
+      do begin
+        cycles(1);
+        waited++;
+      end while (out_ready[p] !== 1'b1 && waited < 5);
+      sent = delivered_total[p];
+      cycles(NO_GAP_CYCLES);
+      gaps = NO_GAP_CYCLES - int'(delivered_total[p] - sent);
+      if (gaps != 0) begin
+        fail($sformatf("%s: %0d edges without a cell in the first %0d after the release", where, gaps,
+                       NO_GAP_CYCLES));
+      end
+    end
+
+    drain(1500, "egress_stall pool");
+    reg_read(REG_OUT0_AHEAD, ahead_after[0]);
+    reg_read(REG_OUT1_AHEAD, ahead_after[1]);
+    $display("egress_stall: pool rounds read %0d and %0d cells ahead", ahead_after[0] - ahead_before[0],
+             ahead_after[1] - ahead_before[1]);
+    for (int p = 0; p < 2; p++) begin
+      if (ahead_after[p] == ahead_before[p]) begin
+        fail($sformatf("egress_stall: pool rounds read no cell ahead on egress %0d", p));
+      end
+    end
   endtask
 
   // Occupancy-ranked service on one egress port: a long queue, a short one and one of two cells, with the
@@ -1481,7 +1937,11 @@ module aosta_pbuf_tb;
       join_none
       apb_cycles(3 + round % 2);
       @(posedge clk);
-      #(round == 0 ? 0.6 * half_period : 1.4 * half_period);
+      case (round)
+        0:       #(2.0 * half_period - 0.010ns);
+        1:       #(0.001ns);
+        default: #(0.6 * half_period);
+      endcase
       rst_n = 1'b0;
       wait (apb.busy == 1'b0);
       if (apb.timed_out) begin
@@ -1558,6 +2018,34 @@ module aosta_pbuf_tb;
       reg_write(REG_SCRATCH, 32'h1234_5678);
     end
 
+    // short resets falling at other points of the cycle, under traffic
+    for (int round = 0; round < 6; round++) begin
+      real fall_phase [6] = '{0.15, 0.5, 0.95, 1.05, 1.5, 1.85};
+      cycles(40 + 13 * round);
+      @(posedge clk);
+      #(fall_phase[round] * half_period);
+      rst_n = 1'b0;
+      cycles(30);
+      @(negedge apb_pclk);
+      #(0.3 * APB_PERIOD_NS * 1.0ns);
+      phase = $realtime - $floor($realtime / (2.0 * half_period)) * 2.0 * half_period;
+      if (phase < 0.1 * half_period || phase > 1.9 * half_period) begin
+        #(0.5 * half_period);
+      end
+      rst_n = 1'b1;
+      check_ready_edge($sformatf("core_reset short round %0d", round));
+    end
+
+    // The ports close only after edge S+1, so over nine resets under traffic both edges see transfers.
+    $display("core_reset: cells taken at edges S and S+1: %0d and %0d, delivered: %0d and %0d", reset_edge_accepts[0],
+             reset_edge_accepts[1], reset_edge_deliveries[0], reset_edge_deliveries[1]);
+    for (int k = 0; k < 2; k++) begin
+      if (reset_edge_accepts[k] == 0 || reset_edge_deliveries[k] == 0) begin
+        fail($sformatf("core_reset: no cell %s at edge S+%0d of any reset", reset_edge_accepts[k] == 0 ? "taken" : "delivered",
+                       k));
+      end
+    end
+
     drain(3000, "core_reset");
     check_counters("core_reset");
     check_empty("core_reset");
@@ -1566,6 +2054,7 @@ module aosta_pbuf_tb;
   // APB reset alone while cells keep moving; the reset begins near the end of a transfer.
   task automatic test_apb_reset();
     int     usual;
+    int     abandoned;
     longint delivered_before;
 
     eop_permille = 200;
@@ -1578,21 +2067,38 @@ module aosta_pbuf_tb;
     usual = apb.wait_cycles;
     $display("apb_reset: a read takes %0d access cycles", usual);
 
-    for (int attempt = 0; attempt < 4; attempt++) begin
-      int edges;
+    abandoned = 0;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int  edges;
+      int  offset [6] = '{-1, 0, 0, 1, -2, -3};
+      real fall_ns [6] = '{4.0, 4.0, 9.99, 0.001, 4.0, 9.99};
       @(negedge apb_pclk);
       fork
-        apb.transfer(1'b0, REG_OUT0_CELLS, 32'h0, 1'b1);
+        apb.transfer(1'b0, REG_SCRATCH, 32'h0, 1'b1);
       join_none
 
       // the setup edge, then one edge for each access cycle: pready is due at edge usual + 1
-      edges = usual + (attempt == 0 ? -1 : attempt == 3 ? 1 : 0);
+      edges = usual + offset[attempt];
       repeat (edges) @(posedge apb_pclk);
-      #(0.4 * APB_PERIOD_NS * 1.0ns);
+      #(fall_ns[attempt] * 1.0ns);
       apb_presetn = 1'b0;
-      apb.abort = 1'b1;
       delivered_before = delivered_total[0] + delivered_total[1];
+
+      // edges T and T+1 may still end the transfer, normally; the requester gives up after them
+      repeat (2) @(posedge apb_pclk);
+      @(negedge apb_pclk);
+      apb.abort = 1'b1;
       wait (apb.busy == 1'b0);
+      if (!apb.aborted && (apb.timed_out || apb.last_error !== 1'b0 || apb.last_rdata !== 32'hA5A5_5A5A)) begin
+        fail($sformatf("apb_reset: read of SCRATCH ending as the APB reset began gave pslverr %b data 0x%08h",
+                       apb.last_error, apb.last_rdata));
+      end
+      if (apb.aborted) begin
+        abandoned++;
+        $display("apb_reset: attempt %0d, the read in flight was abandoned", attempt);
+      end else begin
+        $display("apb_reset: attempt %0d, the read in flight ended normally", attempt);
+      end
       apb_cycles(5);
       if (delivered_total[0] + delivered_total[1] == delivered_before) begin
         fail("apb_reset: no cell left the buffer during the APB reset");
@@ -1610,6 +2116,10 @@ module aosta_pbuf_tb;
       cycles(50 + 37 * attempt);
     end
 
+    // A fall three edges before pready is due abandons the read, and a fall in its last cycle does not.
+    if (abandoned == 0 || abandoned == 6) begin
+      fail($sformatf("apb_reset: %0d of 6 reads in flight at the reset were abandoned", abandoned));
+    end
     reg_expect(REG_CTRL, CTRL_RESET, "apb_reset: CTRL after APB reset");
     drain(3000, "apb_reset");
     check_counters("apb_reset");
@@ -1736,12 +2246,84 @@ module aosta_pbuf_tb;
     check_fill_empty("registers");
   endtask
 
-  // Both ingress ports on one queue in one cycle, under light load so that acceptance order is queue order.
+  // Cell A of queue 5 waits on ingress 0 behind cell X of the full queue 3, and cell B of queue 5 is taken on
+  // ingress 1 one edge after A, or at the same edge. A was taken first, so it must leave first.
+  task automatic held_behind_full_queue(int b_delay);
+    longint      taken;
+    longint      a_cycle;
+    longint      b_cycle;
+    logic [31:0] a_serial;
+    logic [31:0] b_serial;
+    int          waited;
+    string       where;
+
+    where = $sformatf("same_queue behind a full queue, B at A's edge + %0d", b_delay);
+    all_ready(READY_HIGH);
+    reg_write(REG_CTRL, CTRL_RESET & ~32'h4);
+    taken = accepted_total[1];
+    for (int k = 0; k < QUEUE_CELLS; k++) begin
+      send(1, 3, k % 8 == 7);
+    end
+    waited = 0;
+    while (accepted_total[1] - taken < QUEUE_CELLS && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(10);
+    reg_expect(REG_QUEUE_FILL + 12'(4 * 3), QUEUE_CELLS, $sformatf("%s: QUEUE_FILL[3]", where));
+
+    // X waits in the header register of ingress 0
+    send_one(0, 3);
+
+    // A, and B on the other port
+    send(0, 5, 1'b1);
+    if (b_delay == 0) begin
+      send(1, 5, 1'b0);
+    end else begin
+      waited = 0;
+      do begin
+        cycles(1);
+        waited++;
+      end while (!(in_valid[0] && in_queue[0] == 5'd5 && in_ready[0] === 1'b1) && waited < 50);
+      send(1, 5, 1'b0);
+    end
+    waited = 0;
+    while ((requests[0].size() > 0 || requests[1].size() > 0 || in_valid != 2'b00) && waited < 50) begin
+      cycles(1);
+      waited++;
+    end
+    a_cycle = ref_model.pending[5][0].size() > 0 ? ref_model.pending[5][0][0].cycle : -1;
+    b_cycle = ref_model.pending[5][1].size() > 0 ? ref_model.pending[5][1][0].cycle : -1;
+    a_serial = ref_model.pending[5][0].size() > 0 ? ref_model.pending[5][0][0].data[31:0] : '1;
+    b_serial = ref_model.pending[5][1].size() > 0 ? ref_model.pending[5][1][0].data[31:0] : '1;
+    if (a_cycle < 0 || b_cycle - a_cycle != longint'(b_delay)) begin
+      fail($sformatf("%s: A taken at edge %0d and B at edge %0d", where, a_cycle, b_cycle));
+    end
+
+    // ingress 0 stays blocked while queue 3 is full, then egress 0 frees it
+    cycles(30);
+    if (ref_model.held[5] != 2) begin
+      fail($sformatf("%s: queue 5 holds %0d cells before the release", where, ref_model.held[5]));
+    end
+    queue_log_on = 1'b1;
+    queue_log.delete();
+    reg_write(REG_CTRL, CTRL_RESET);
+    drain(1000, where);
+    queue_log_on = 1'b0;
+    if (queue_log.size() != 2 || queue_log[0] !== a_serial || queue_log[1] !== b_serial) begin
+      fail($sformatf("%s: queue 5 sent %0d cells, serial %0d first, expected A (serial %0d) then B (serial %0d)", where,
+                     queue_log.size(), queue_log.size() > 0 ? queue_log[0] : '1, a_serial, b_serial));
+    end
+  endtask
+
+  // Both ingress ports on one queue in one cycle, then on a few shared queues under back-pressure.
   task automatic test_same_queue();
     eop_permille = 250;
     all_ready(READY_HIGH);
-    ref_model.strict_order = 1'b1;
     same_edge_pairs = 0;
+
+    held_behind_full_queue(1);
+    held_behind_full_queue(0);
 
     for (int burst = 0; burst < 24; burst++) begin
       int q;
@@ -1758,12 +2340,28 @@ module aosta_pbuf_tb;
     generate_on(0, 450, PICK_SET, 0);
     generate_on(1, 450, PICK_SET, 0);
     cycles(1000);
-    drain(1000, "same_queue");
-    ref_model.strict_order = 1'b0;
+
+    // Long egress stalls fill the shared queues, so cells of one queue wait in the header registers of
+    // both ingress ports.
+    gen_set[0] = '{3, 5, 19, 28};
+    gen_set[1] = '{3, 5, 19, 28};
+    generate_on(0, 900, PICK_SET, 0);
+    generate_on(1, 900, PICK_SET, 0);
+    set_bursts(0, 20, 80, 60, 200);
+    set_bursts(1, 20, 80, 60, 200);
+    header_waits = 0;
+    header_watch_on = 1'b1;
+    cycles(1500);
+    header_watch_on = 1'b0;
+    drain(1500, "same_queue");
 
     $display("same_queue: %0d edges took one cell for the same queue on both ingress ports", same_edge_pairs);
+    $display("same_queue: %0d cycles with both ingress ports held off under back-pressure", header_waits);
     if (same_edge_pairs < 100) begin
       fail($sformatf("same_queue: only %0d edges with both ports on one queue", same_edge_pairs));
+    end
+    if (header_waits < 50) begin
+      fail($sformatf("same_queue: only %0d cycles with both ingress ports held off", header_waits));
     end
     check_counters("same_queue");
     check_empty("same_queue");
@@ -1811,22 +2409,36 @@ module aosta_pbuf_tb;
       hold_eop[p] = 1'b0;
       skid_cells[p] = 1;
       skid_queue[p] = p * 16 + 15;
-      steered_queue[p] = -1;
       ahead_seen[p] = 0;
     end
     eop_permille = 0;
     withdraw_permille = 0;
+    hot_queues = '{0, 16};
+    hot_filler_permille = 0;
     in_requested = '{1'b0, 1'b0};
     next_serial = 0;
     window_on = 1'b0;
     accept_log_on = 1'b0;
     same_edge_pairs = 0;
     latency_on = 1'b0;
+    latency_port = -1;
     rank_check_on = 1'b0;
+    queue_log_on = 1'b0;
+    header_watch_on = 1'b0;
+    header_waits = 0;
+    gap_watch_on = 1'b0;
+    gap_run = '{0, 0};
+    longest_gap = '{0, 0};
+    reset_edges = 0;
+    reset_start_cycle = 0;
+    reset_edge_accepts = '{0, 0};
+    reset_edge_deliveries = '{0, 0};
+    apb_reset_edges = 0;
     rank_long_queue = 0;
     rank_short_queue = 0;
     rank_margin = 0;
     filler_next = 0;
+    steered_queue.delete();
     last_slice = -1;
     filler_count = '{default: 0};
     occupancy = '{default: 0};

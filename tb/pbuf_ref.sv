@@ -16,12 +16,7 @@ module pbuf_ref;
   int     total;
   longint delivered;
 
-  // Strict order: a queue delivers in acceptance order, ingress 0 first within one edge. It holds
-  // only while no cell waits in an ingress header, so tests turn it on under light load alone.
-  bit     strict_order;
-
   initial begin
-    strict_order = 1'b0;
     delivered = 0;
     clear();
   end
@@ -92,29 +87,15 @@ module pbuf_ref;
       return $sformatf("queue %0d holds no cell, yet serial %0d left (%s)", q, data[31:0], locate(data));
     end
 
-    source = -1;
-    if (strict_order) begin
-      if (head_valid[0] && head_valid[1]) begin
-        source = (pending[q][1][0].cycle < pending[q][0][0].cycle) ? 1 : 0;
-      end else begin
-        source = head_valid[0] ? 0 : 1;
-      end
-      if (pending[q][source][0].data !== data) begin
-        return $sformatf("queue %0d expected %s, saw serial %0d (%s)", q, describe(pending[q][source][0]), data[31:0],
-                         locate(data));
-      end
+    // a queue delivers in acceptance order, ingress 0 first within one edge
+    if (head_valid[0] && head_valid[1]) begin
+      source = (pending[q][1][0].cycle < pending[q][0][0].cycle) ? 1 : 0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (source < 0 && head_valid[p] && pending[q][p][0].data === data) begin
-          source = p;
-        end
-      end
-      if (source < 0) begin
-        return $sformatf("queue %0d expected %s%s, saw serial %0d (%s)", q,
-                         head_valid[0] ? describe(pending[q][0][0]) : "",
-                         head_valid[1] ? {head_valid[0] ? " or " : "", describe(pending[q][1][0])} : "",
-                         data[31:0], locate(data));
-      end
+      source = head_valid[0] ? 0 : 1;
+    end
+    if (pending[q][source][0].data !== data) begin
+      return $sformatf("queue %0d expected %s, saw serial %0d (%s)", q, describe(pending[q][source][0]), data[31:0],
+                       locate(data));
     end
 
     expected = pending[q][source].pop_front();
