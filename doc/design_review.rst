@@ -4,8 +4,9 @@ Aosta-PBUF design review
 The review was made against the requirements and the plan before design work began. Concrete
 cases were worked through the plan cycle by cycle and its budgets were recomputed. Only faults that
 could be shown with a failing case were kept, and the plan carries the fixes below. Items M1 to M3
-came later from the Murphi models of the egress side ("Egress ordering models"). Bench runs are
-named by their ``+test=NAME`` argument, and model runs by their names in ``model/run``.
+came later from the Murphi models of the egress side ("Egress ordering models"), and items R13 to
+R16 from a second review of the plan, whose cases were then run on the design as built. Bench runs
+are named by their ``+test=NAME`` argument, and model runs by their names in ``model/run``.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +88,8 @@ named by their ``+test=NAME`` argument, and model runs by their names in ``model
      - ``in*_ready`` and ``out*_valid`` registers with synchronous reset fall only at the first edge
        after the reset asserts, so one transfer is taken into the reset.
      - minor
-     - These outputs and ``apb_pready`` are gated by the asynchronously asserted reset before their
-       pins.
+     - These outputs and ``apb_pready`` are gated by the synchronized reset before their pins. The
+       first fix gated them with the asynchronously asserted reset, which R16 replaced.
      - ``+test=core_reset`` (reset asserted between edges with cells offered and accepted),
        ``+test=apb_reset`` (APB reset between edges near the end of a transfer)
    * - R9
@@ -149,8 +150,47 @@ named by their ``+test=NAME`` argument, and model runs by their names in ``model
        next cycle without a claim (case 3 of the models). With one backlogged queue per port and
        cells in random slices, the models' claim-rate estimate gives 0.917 reads per cycle.
      - minor
-     - None. The loss is accepted because the measured throughput meets the goal. Reading the head
-       in the dropped slot would need the head descriptor kept in the claim unit, which is neither
-       modelled nor built.
-     - ``+test=workload`` (99.50%), ``+test=hot_queue`` (one queue per port, each at least 99%),
-       ``make depth`` (99.40% and 99.47%)
+     - First accepted, since the uniform workload met the goal. R13 showed the loss and the fix.
+     - as R13
+   * - R13
+     - Port 0 reads the cell behind its head because port 1 took the head's slice. Its pick of the
+       same queue in the next cycle is dropped, and the re-picked head claims a cycle later, so one
+       claim slot stays empty. With one backlogged queue per port and random slices the heads meet
+       in about a sixth of cycles, and a port reaches about 92%. Under uniform load the next pick
+       is rarely of the same queue, and the workload gives 99.50%.
+     - serious
+     - The claim unit keeps the head descriptor for a cycle and retries the head in the dropped
+       pick's slot. The dropped pick has already moved the queue past both cells, so nothing is
+       rewound. The models' estimate with random slices rises from 0.917 to 0.964 reads per cycle,
+       and the rest are ties that neither port can read past.
+     - ``+test=hot_queue`` (one queue per port with cells in irregular slices, figure
+       ``hot_pair_random_pct``, at least 99%, which the design before the fix missed with 92.5%),
+       ``make model`` (retry in both models), ``+test=workload`` (99.58%)
+   * - R14
+     - ``out0_ready`` low at depth 4. With a separate five-entry skid the stop of picks either lets
+       four more in-order reads in than the entries hold, or, counting the skid alone, stops picks
+       at full rate and leaves a gap after each read ahead.
+     - serious
+     - Already fixed as M1. One pool of ``RESEQ_DEPTH`` + 5 entries holds cells read ahead and cells
+       in order, picks stop on the pool's count, and reads ahead stay limited to ``RESEQ_DEPTH``.
+     - ``+test=egress_stall`` (the pool's bound), ``+test=stalls`` (release after a long stall with
+       reads ahead), ``+test=workload``, ``make depth``
+   * - R15
+     - Queue 3 is full. Ingress 0 takes X for queue 3 and then A, the last cell of a packet for queue
+       5. Ingress 1 takes B, the first cell of the next packet for queue 5, a cycle later. X holds
+       A in ingress 0, and B is stamped first, so queue 5 delivers B before A.
+     - serious
+     - Every held ingress cell counts the other port's older cells. A header waits while one of
+       them is of its queue, port 0 first at one edge. The order is specified at the ports.
+     - ``+test=same_queue`` (the case as given, and shared queues under back-pressure), strict
+       acceptance order checked in every run
+   * - R16
+     - The block is reset alone while its neighbours run. With the reset asserted asynchronously
+       and gated at the pins, ``out0_valid`` and ``in0_ready`` change between edges and can reach a
+       neighbour's flip-flops inside their setup window, so one counts a transfer and another does
+       not.
+     - serious
+     - The reset synchronizers retime the assertion as well. The ports close just after the edge
+       before the units take their reset values, from a flip-flop.
+     - ``+test=core_reset`` and ``+test=apb_reset`` (resets at several points in a cycle, pins
+       stable between edges), timing of the closed ports in both modes

@@ -27,8 +27,10 @@ clock           ``func``        ``shift``       notes
 Resets
 ------
 
-* ``rst_n`` and ``apb_presetn`` are active low, asserted asynchronously and released through
-  synchronizers inside the block. The chip needs no reset synchronizer for them.
+* ``rst_n`` and ``apb_presetn`` are active low and may change at any time. Both their assertion
+  and their release pass a two-flop synchronizer inside the block, so the block's ports change only
+  after clock edges, two edges after the reset is sampled. The chip needs no reset synchronizer for
+  them.
 * Each reset must be held low for at least four cycles of its domain's clock, with that clock
   running. ``rst_n`` should also be held for at least four ``apb_pclk`` cycles, so that a transfer
   waiting on the core always ends with ``apb_pslverr``.

@@ -30,7 +30,7 @@ Ports
      - in
      - 1
      - async
-     - core reset, active low, asserted asynchronously, released inside by a synchronizer
+     - core reset, active low, may change at any time, asserted and released through a synchronizer
    * - ``apb_pclk``
      - in
      - 1
@@ -40,7 +40,7 @@ Ports
      - in
      - 1
      - async
-     - APB reset, active low, asserted asynchronously, released inside by a synchronizer
+     - APB reset, active low, may change at any time, asserted and released through a synchronizer
    * - ``in0_valid``, ``in1_valid``
      - in
      - 1
@@ -187,6 +187,10 @@ Egress ports
   lower of the two egress ports delivers a cell in at least 99% of cycles once the buffer has
   filled (figure ``port_throughput_pct``).
 * A single backlogged queue is delivered at one cell per cycle.
+* With one backlogged queue on each egress port the two heads often meet in one slice. A port
+  that reads the cell behind its head then reads the head in the next cycle, so each port still
+  delivers close to one cell per cycle. No figure is required for this load. The estimate with
+  independent random slices is 96.4% of cycles per port.
 * While a port is disabled in ``CTRL`` it starts no new pick. Cells whose reads are in flight
   still leave, in order. A head whose read was lost to a slice conflict is picked again only after
   the port is enabled, and a cell read ahead of it stays in the resequencer until then.
@@ -195,9 +199,12 @@ Order
 -----
 
 * The cells of one queue leave in sequence order. Sequence numbers are given at admission.
-* Cells of one queue sent on one ingress port leave in the order they were accepted.
-* Cells of one queue sent on different ingress ports leave in admission order. Which port goes
-  first is free, except that two cells admitted at the same edge leave port 0's cell first.
+* The cells of one queue leave in the order in which they were accepted, over both ingress ports.
+  Of two cells accepted at the same edge, port 0's cell leaves first.
+* This holds under back-pressure as well. A header cell waits while the other ingress port still
+  holds a cell of the same queue that was accepted at an earlier edge, or at the same edge on port
+  0. Port 1's cell may be admitted at the same edge as that cell of port 0, with the next sequence
+  number.
 * There is no order between queues, and none between the two egress ports.
 * ``in*_eop`` is not interpreted. Packets sent to one queue from both ingress ports at once
   interleave at cell level, and keeping them apart is the sender's job.
@@ -233,8 +240,12 @@ Where requests meet
        places are free both cells are admitted. Both ports progress.
    * - a queue at 64
      - Its next cell waits in the header register of its ingress port. Later cells on that port
-       wait behind it, for any queue and either egress port. The other ingress port is not held
-       by it.
+       wait behind it, for any queue and either egress port. The other ingress port is held only
+       by its cells of queues that have an older cell waiting on the first port.
+   * - a cell of one queue on each ingress port, the older one held up
+     - The younger cell waits in its header register until the older one is admitted, so the
+       queue keeps the acceptance order. Both are admitted at one edge when the older one is port
+       0's header cell and both fit.
    * - one slice place left for two admissible cells
      - One cell is admitted by the same rotating pointer. The other waits.
    * - two cells admitted in one cycle
@@ -247,7 +258,8 @@ Where requests meet
        port reads its head. When both or neither could, the port that lost the last such conflict
        reads its head, and the other reads its cell behind if it can. A port loses its read only
        when both heads and both cells behind them lie in one slice. After a reset, port 0 keeps
-       its head at the first tie.
+       its head at the first tie. A port that read the cell behind its head reads the head in
+       the next cycle when its next pick is of the same queue.
    * - a read and a write on one slice in one cycle
      - The read goes ahead and the write is placed in another slice. Reads never wait for writes.
    * - a write to an address freed by a read
@@ -278,15 +290,22 @@ Resets
 ------
 
 Each reset acts with its clock running and may be asserted at any time, also between clock
-edges.
+edges. Each is sampled by its own clock through two flip-flops, so that assertion and release both
+take effect at clock edges and no output changes between edges. A reset must stay low for at
+least four cycles of its clock.
 
 Core reset alone (``rst_n`` low, ``apb_presetn`` high):
 
-* From the fall of ``rst_n``, ``in*_ready`` and ``out*_valid`` are low. No cell transfers at any
-  edge while ``rst_n`` is low, including the edge at which the reset begins.
+* Let edge S be the first ``clk`` edge that samples ``rst_n`` low. This is the first edge after
+  the fall, or the next one when the fall comes within a setup time of that edge.
+* Transfers at edges up to S + 1 are normal. A cell accepted at S or S + 1 is then discarded by
+  the reset, and a cell that left at S or S + 1 has left.
+* ``in*_ready`` and ``out*_valid`` fall just after edge S + 1 and stay low until the reset ends.
+  No cell transfers at edge S + 2 or later while ``rst_n`` is low. The core's registers take their
+  reset values from edge S + 2.
 * All cells in the block are discarded. Queues, slices and sequence numbers return to empty and 0,
   the counters to 0, ``CTRL`` to 0x0000_000F and ``SCRATCH`` to 0.
-* The APB side sees the core reset two or three ``apb_pclk`` edges after ``rst_n`` falls. While
+* The APB side sees the core reset two or three ``apb_pclk`` edges after edge S + 1. While
   it does, each APB transfer ends in its first access-phase cycle with ``apb_pslverr`` high and
   ``apb_prdata`` 0, and has no effect. A transfer that was waiting for the core ends the same way.
 * A transfer that ends normally before the APB side sees the reset loses its effect to the reset,
@@ -302,8 +321,10 @@ Core reset alone (``rst_n`` low, ``apb_presetn`` high):
 
 APB reset alone (``apb_presetn`` low, ``rst_n`` high):
 
-* From the fall of ``apb_presetn``, ``apb_pready`` is low, and no transfer completes while
-  ``apb_presetn`` is low, including at the edge at which the reset begins.
+* ``apb_presetn`` is sampled by ``apb_pclk`` in the same way. A transfer that completes at an
+  ``apb_pclk`` edge up to the second one that samples ``apb_presetn`` low completes normally.
+  ``apb_pready`` falls just after that edge, and no transfer completes at a later edge while
+  ``apb_presetn`` is low.
 * The core keeps moving cells with its present ``CTRL``, and counters keep counting.
 * A transfer in progress is abandoned. A write that the core had already performed keeps its
   effect, and one that it had not is lost. A write therefore acts once or not at all.

@@ -18,7 +18,7 @@ Names
 item                     name
 ======================== ================================================================
 level, top module        ``aosta_pbuf``
-core clock, reset        ``clk`` (952 ps), ``rst_n`` (active low, asynchronous assert)
+core clock, reset        ``clk`` (952 ps), ``rst_n`` (active low, asynchronous)
 APB clock, reset         ``apb_pclk`` (10 ns, asynchronous to ``clk``), ``apb_presetn``
 modes                    ``func``, and ``shift`` with both clocks at 10 ns
 sizing parameter         ``RESEQ_DEPTH``, 5, accepted range 3 to 6
@@ -206,10 +206,18 @@ enters the write queue at the same edge. A cell that cannot take all of them wai
 header register. Stamping order, slice write order and descriptor order are therefore the same,
 and a queue's cells become visible in sequence order.
 
-* A header cell for queue q is admitted when q has room, its egress port's write queue has space
-  and a slice can take it.
+* A header cell for queue q is admitted when q has room, its egress port's write queue has space,
+  a slice can take it and the other ingress port holds no older cell of q.
 * When both ingress ports hold a cell for one queue, both are admitted only while the queue holds
   62 or fewer, and port 0's cell takes the lower sequence number.
+* Sequence numbers follow the acceptance order over both ports, port 0 first at one edge. Each
+  cell in the input, skid and header registers counts the other port's cells that were accepted
+  before it and are still held (0 to 3). The count falls when the other port's header is admitted,
+  because those cells leave oldest first. A header waits while one of the other port's older
+  cells is of its queue. Port 1's header may still go at the same edge as an older port 0 header
+  of its queue, since port 0 then takes the lower number, and a single place goes to port 0 in
+  that case. Without this rule a full queue that holds a cell on one port lets a later cell of
+  another queue on the other port overtake that port's waiting cells.
 * A single remaining place, in a queue at 63 or in the one writable slice, goes to one port by a
   pointer that moves only on such a contest, to the port that lost it. Port 0 wins the first
   contest after reset. Neither ingress port can then hold the other off.
@@ -267,8 +275,15 @@ queue after each one picked.
   consecutive cycles and a lone backlogged queue runs at one cell per cycle.
 * A claim that does not read its head rewinds the queue's pointer to the head, and the head is
   picked again in the cycle in which the claim register shows the failure. No other queue is
-  picked in that cycle. A pick of the same queue made in the cycle of the failed claim is dropped,
-  and it is the only pick lost. Without the drop a cell would be read twice.
+  picked in that cycle. A pick of the same queue made in the cycle of the failed claim is dropped.
+  Without the drop a cell would be read twice.
+* A claim that read the cell behind its head instead (a read ahead) is retried. When the dropped
+  pick is of the same queue and the port may pick, the claim unit claims the head again in the
+  dropped pick's slot, from the head descriptor that it keeps for one cycle. The queue is then not
+  rewound, because the dropped pick has already moved its pointer past the head and the cell read
+  ahead. The scheduler picks as usual in that cycle, so one backlogged queue per port keeps its
+  claim slots. A retry offers only its head and meets the other port by the rule below. A retry
+  that loses again is re-picked as above.
 * When picks are stopped in that cycle, or another queue already waits, the queue is marked and
   served first when picks resume. Several marked queues go in queue order, lowest first.
 * Each queue has a read-ahead mark. It is set when the cell behind the head is read and cleared
@@ -299,10 +314,11 @@ a frame from its second input buffer when the head frame's output is busy.
 
 A port then loses a read only when both heads and both cells behind them lie in one slice. With
 cells spread over six slices that is about (1/6)^3 = 0.46% of cycles, shared between the two ports,
-so about 0.23% per port under uniform load. A read ahead also costs a claim slot when the next pick
-is of the same queue, because that pick is dropped (finding 3 of "Egress ordering models"). We
-accept that cost. The required goal is at least 99% of cycles. The workload run gives 99.50%, and
-the allocator does not need to avoid the slice of a cell's predecessor in its queue.
+so about 0.23% per port under uniform load. A read ahead would also cost a claim slot when the next
+pick is of the same queue, because that pick is dropped (finding 3 of "Egress ordering models").
+With one backlogged queue per port and random slices that gave about 0.917 reads per cycle. The
+retry of the head in the dropped slot removes that loss and gives 0.964 by the same estimate. The
+rest are ties that neither port can read past. Under uniform load the workload run gives 99.58%. The allocator does not need to avoid the slice of a cell's predecessor in its queue.
 
 Resequencer and output skid
 ---------------------------
@@ -351,7 +367,7 @@ ordering models". One model steps the clock and the other passes the units' mess
 and after any delay. Both follow egress port 0 in full against a port 1 that may present any claim,
 with two slices and two queues, and check order, loss, duplication, slice and entry ownership,
 skid bounds and progress. Each runs at depth 2 and at depth 1. All four runs pass, the largest with
-3.5 million states in 94 s. ``make model`` runs them outside CI, and ``model/run planted`` checks
+4.0 million states in 124 s, and both models hold the retry of a head after a read ahead. ``make model`` runs them outside CI, and ``model/run planted`` checks
 that copies with planted faults fail.
 
 The models leave out ingress, the allocator, slice writes, the descriptor write queue and its hold,
@@ -359,11 +375,13 @@ data, ``eop``, ``out_enable``, resets, the sequence wrap and the queue limit. Th
 picks any eligible queue instead of ranking.
 
 The decisions they settle are stated above: the drop of a pick after a failed claim, the rewind and
-re-pick, the read-ahead mark, the conditions of a read ahead, the ranking and the order in which a
-head and its held cell leave. The RTL differs from the models in three points.
+re-pick, the retry in the dropped pick's slot, the read-ahead mark, the conditions of a read ahead,
+the ranking and the order in which a head and its held cell leave. The RTL differs from the models
+in three points.
 
-* The models move the last-loser pointer whenever the heads share a slice, and the RTL only when
-  the tie rule decides. In the RTL a port never loses two ties in a row.
+* The models may keep or move the last-loser pointer when only one port can read its cell behind,
+  which covers the RTL, where it moves only when the tie rule decides. With a pointer that always
+  moved, a retry could never lose its claim. In the RTL a port never loses two ties in a row.
 * The models rank several queues waiting for a re-pick by occupancy, and the RTL serves them in
   queue order.
 * The models in ``make model`` check separate credits for the output register and skid. Copies
@@ -371,8 +389,11 @@ head and its held cell leave. The RTL differs from the models in three points.
   ``make model``. They check the count of entries and not the order of cells within the pool.
 
 Of the four findings, the skid overflow and the read-ahead mark are fixed as described above, the
-claim slot lost after a read ahead is accepted, and the latency under contention is stated with
-the pipeline.
+claim slot lost after a read ahead is taken back by the retry, and the latency under contention is
+stated with the pipeline. With one backlogged queue per port and independent random slices the
+models' claim-rate estimate gives 0.964 reads per cycle with the retry and 0.917 without it. The
+slots still lost are ties that neither port can read past, which a retry meets more often because
+it offers no cell behind its head.
 
 Clocks, resets and test
 -----------------------
@@ -382,12 +403,15 @@ crosses by a four-phase request and acknowledge through two-flop synchronizers. 
 and read data are held stable while the request or the acknowledge is high, and these crossing
 paths are constrained to one core period. A reset of either side leaves no half-done handshake.
 
-* ``rst_n`` and ``apb_presetn`` each reach their domain through a reset synchronizer with
-  asynchronous assert and synchronous release.
+* ``rst_n`` and ``apb_presetn`` each reach their domain through a two-flop reset synchronizer that
+  retimes both the assertion and the release. A reset that asserts between edges therefore
+  changes no port before the next edge, where a neighbour on the same clock could see a transfer
+  that the block does not complete.
 * All units use synchronous resets from the synchronized reset, because ASAP7 scan flip-flops
   have no reset pin. Data registers need no reset, and control bits do.
-* ``in*_ready``, ``out*_valid`` and ``apb_pready`` are also gated by the asynchronously asserted
-  reset just before their pins. No transfer is taken at the edge where a reset begins.
+* ``in*_ready``, ``out*_valid`` and ``apb_pready`` are also gated by the synchronized reset just
+  before their pins. They fall at the edge after which the units take their reset values, so no
+  port takes a transfer while the logic behind it is in reset.
 * During a core reset the ports take no transfer, buffered cells are discarded, and APB accesses
   end at once with ``apb_pslverr``. During an APB reset the core keeps moving cells with its present
   configuration. The interface specification gives each domain's reset at the ports.
