@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "place"}]
-set routed [expr {$stage in {route final eco}}]
+set routed [expr {$stage in {route final close eco}}]
 if {$stage eq "eco"} {
   set platform_dir $eco_platform_dir
 }
