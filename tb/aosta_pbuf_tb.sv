@@ -356,72 +356,76 @@ module aosta_pbuf_tb;
       end
     end
 
-    // ingress handshakes
-    for (int p = 0; p < 2; p++) begin
-      if (in_valid[p] && in_ready[p] === 1'b1) begin
-        ref_model.accept(p, in_queue[p], in_data[p], in_eop[p], cycle);
-        if (reset_edges == 1 || reset_edges == 2) begin
-          reset_edge_accepts[reset_edges - 1]++;
-        end
-        in_count[p]++;
-        accepted_total[p]++;
-        last_accept_cycle[p] = cycle;
-        if (accept_log_on) begin
-          accept_log[p]++;
-        end
-      end
-    end
-    if (in_valid == 2'b11 && in_ready === 2'b11 && in_queue[0] == in_queue[1]) begin
-      same_edge_pairs++;
-    end
-    if (header_watch_on && in_valid == 2'b11 && in_ready === 2'b00) begin
-      header_waits++;
-    end
-
-    // egress handshakes and stability
-    for (int p = 0; p < 2; p++) begin
-      if (hold_valid[p]) begin
-        if (out_valid[p] !== 1'b1) begin
-          fail($sformatf("egress %0d: out_valid fell before the cell was taken (queue %0d serial %0d)", p,
-                         hold_queue[p], hold_data[p][31:0]));
-        end else if (out_data[p] !== hold_data[p] || out_queue[p] !== hold_queue[p] || out_eop[p] !== hold_eop[p]) begin
-          fail($sformatf("egress %0d: cell changed while waiting for ready (serial %0d became %0d)", p,
-                         hold_data[p][31:0], out_data[p][31:0]));
+    // Record no handshake before the power-up reset has acted, because a random start leaves the ports
+    // arbitrary until just after edge S+1. Cells taken there would be discarded by the reset anyway.
+    if (armed) begin
+      // ingress handshakes
+      for (int p = 0; p < 2; p++) begin
+        if (in_valid[p] && in_ready[p] === 1'b1) begin
+          ref_model.accept(p, in_queue[p], in_data[p], in_eop[p], cycle);
+          if (reset_edges == 1 || reset_edges == 2) begin
+            reset_edge_accepts[reset_edges - 1]++;
+          end
+          in_count[p]++;
+          accepted_total[p]++;
+          last_accept_cycle[p] = cycle;
+          if (accept_log_on) begin
+            accept_log[p]++;
+          end
         end
       end
-      hold_valid[p] = reset_edges < 2 && out_valid[p] === 1'b1 && !out_ready[p];
-      hold_data[p]  = out_data[p];
-      hold_queue[p] = out_queue[p];
-      hold_eop[p]   = out_eop[p];
+      if (in_valid == 2'b11 && in_ready === 2'b11 && in_queue[0] == in_queue[1]) begin
+        same_edge_pairs++;
+      end
+      if (header_watch_on && in_valid == 2'b11 && in_ready === 2'b00) begin
+        header_waits++;
+      end
 
-      if (out_valid[p] === 1'b1 && out_ready[p]) begin
-        string why;
-        int    latency;
-        int    seq;
-        if (rank_check_on && p == rank_long_queue / 16 && int'(out_queue[p]) == rank_short_queue
-            && ref_model.held[rank_long_queue] > ref_model.held[rank_short_queue] + rank_margin) begin
-          fail($sformatf("queue %0d served while queue %0d holds %0d cells against its %0d", rank_short_queue,
-                         rank_long_queue, ref_model.held[rank_long_queue], ref_model.held[rank_short_queue]));
+      // egress handshakes and stability
+      for (int p = 0; p < 2; p++) begin
+        if (hold_valid[p]) begin
+          if (out_valid[p] !== 1'b1) begin
+            fail($sformatf("egress %0d: out_valid fell before the cell was taken (queue %0d serial %0d)", p,
+                           hold_queue[p], hold_data[p][31:0]));
+          end else if (out_data[p] !== hold_data[p] || out_queue[p] !== hold_queue[p] || out_eop[p] !== hold_eop[p]) begin
+            fail($sformatf("egress %0d: cell changed while waiting for ready (serial %0d became %0d)", p,
+                           hold_data[p][31:0], out_data[p][31:0]));
+          end
         end
-        why = ref_model.deliver(p, out_queue[p], out_data[p], out_eop[p], cycle, latency, seq);
-        if (why != "") begin
-          fail($sformatf("egress %0d: %s", p, why));
-        end
-        out_count[p]++;
-        delivered_total[p]++;
-        if (reset_edges == 1 || reset_edges == 2) begin
-          reset_edge_deliveries[reset_edges - 1]++;
-        end
-        last_delivery_cycle[p] = cycle;
-        if (window_on) begin
-          window_count[p]++;
-        end
-        if (queue_log_on && out_queue[p] == 5'd5) begin
-          queue_log.push_back(out_data[p][31:0]);
-        end
-        if (latency_on && (latency_port < 0 || latency_port == p)) begin
-          latency_log.push_back(latency);
-          latency_seq_log.push_back(seq);
+        hold_valid[p] = reset_edges < 2 && out_valid[p] === 1'b1 && !out_ready[p];
+        hold_data[p]  = out_data[p];
+        hold_queue[p] = out_queue[p];
+        hold_eop[p]   = out_eop[p];
+
+        if (out_valid[p] === 1'b1 && out_ready[p]) begin
+          string why;
+          int    latency;
+          int    seq;
+          if (rank_check_on && p == rank_long_queue / 16 && int'(out_queue[p]) == rank_short_queue
+              && ref_model.held[rank_long_queue] > ref_model.held[rank_short_queue] + rank_margin) begin
+            fail($sformatf("queue %0d served while queue %0d holds %0d cells against its %0d", rank_short_queue,
+                           rank_long_queue, ref_model.held[rank_long_queue], ref_model.held[rank_short_queue]));
+          end
+          why = ref_model.deliver(p, out_queue[p], out_data[p], out_eop[p], cycle, latency, seq);
+          if (why != "") begin
+            fail($sformatf("egress %0d: %s", p, why));
+          end
+          out_count[p]++;
+          delivered_total[p]++;
+          if (reset_edges == 1 || reset_edges == 2) begin
+            reset_edge_deliveries[reset_edges - 1]++;
+          end
+          last_delivery_cycle[p] = cycle;
+          if (window_on) begin
+            window_count[p]++;
+          end
+          if (queue_log_on && out_queue[p] == 5'd5) begin
+            queue_log.push_back(out_data[p][31:0]);
+          end
+          if (latency_on && (latency_port < 0 || latency_port == p)) begin
+            latency_log.push_back(latency);
+            latency_seq_log.push_back(seq);
+          end
         end
       end
     end
