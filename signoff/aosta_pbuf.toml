@@ -309,14 +309,14 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta", "u_core_reset.held"]
+to = ["u_core_reset.meta"]
 modes = ["func"]
 reason = "the core reset enters its domain through a two-flop reset synchronizer that retimes both its assertion and its release"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_presetn"]
-to = ["u_apb_reset.meta", "u_apb_reset.held"]
+to = ["u_apb_reset.meta"]
 modes = ["func"]
 reason = "the APB reset enters its domain through a two-flop reset synchronizer that retimes both its assertion and its release"
 
