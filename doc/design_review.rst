@@ -63,8 +63,9 @@ are named by their ``+test=NAME`` argument, and model runs by their names in ``m
        takes a sequence number 64 above the head's and overwrites its descriptor. Giving the place
        to port 0 every time starves ingress 1.
      - serious
-     - Two cells for one queue only at 62 or fewer. A single place goes by a rotating pointer. Fill
-       falls only when the head departs.
+     - Two cells for one queue only at 62 or fewer. A single place goes by a rotating pointer, and
+       since R15 to the older cell when both are of one queue. Fill falls only when the head
+       departs.
      - ``+test=queue_limit`` (queue 5 held at 64 with both ingress ports on it, single places
        shared between the ports), ``+test=same_queue`` (both ports into one queue at one edge)
    * - R6

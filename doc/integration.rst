@@ -32,7 +32,8 @@ Resets
   after clock edges, two edges after the reset is sampled. The chip needs no reset synchronizer for
   them.
 * Each reset must be held low for at least four cycles of its domain's clock, with that clock
-  running. ``rst_n`` should also be held for at least four ``apb_pclk`` cycles, so that a transfer
+  running. At power-up the block's outputs are undefined until the second edge of each clock that
+  samples its reset low, so the neighbours must still be in reset then. ``rst_n`` should also be held for at least four ``apb_pclk`` cycles, so that a transfer
   waiting on the core always ends with ``apb_pslverr``.
 * Either reset can be used alone. A core reset discards all buffered cells and returns the
   configuration to its reset values. An APB reset leaves traffic and configuration untouched.

@@ -233,11 +233,11 @@ Where requests meet
      - Both are admitted at one edge when the write queue of their egress port has space and two
        slices can take a write. Port 0's cell takes the lower sequence number and leaves first.
    * - two ingress cells for one queue, queue at 63
-     - One is admitted, chosen by a rotating pointer between the ingress ports. The other waits
+     - The older one is admitted, port 0's when both were accepted at one edge. The other waits
        for the next place. No cell is overwritten.
    * - a queue held at 63 with both ingress ports waiting on it
-     - A single free place goes to the port that did not take the last single place, and when two
-       places are free both cells are admitted. Both ports progress.
+     - A single free place goes to the older of the two waiting cells, and when two places are
+       free both cells are admitted. Both ports progress, in acceptance order.
    * - a queue at 64
      - Its next cell waits in the header register of its ingress port. Later cells on that port
        wait behind it, for any queue and either egress port. The other ingress port is held only
@@ -247,7 +247,9 @@ Where requests meet
        queue keeps the acceptance order. Both are admitted at one edge when the older one is port
        0's header cell and both fit.
    * - one slice place left for two admissible cells
-     - One cell is admitted by the same rotating pointer. The other waits.
+     - For cells of two queues, one is admitted by a rotating pointer between the ports, which
+       moves to the port that lost each such contest. Port 0 wins the first after reset. For one
+       queue, the older cell is admitted. The other waits.
    * - two cells admitted in one cycle
      - They go to two different slices, the two least occupied that are neither claimed nor full.
    * - the buffer full (1,536 cells)
@@ -258,8 +260,8 @@ Where requests meet
        port reads its head. When both or neither could, the port that lost the last such conflict
        reads its head, and the other reads its cell behind if it can. A port loses its read only
        when both heads and both cells behind them lie in one slice. After a reset, port 0 keeps
-       its head at the first tie. A port that read the cell behind its head reads the head in
-       the next cycle when its next pick is of the same queue.
+       its head at the first tie. A port that read the cell behind its head claims the head
+       again in the next cycle, by the same rule, when its next pick is of the same queue.
    * - a read and a write on one slice in one cycle
      - The read goes ahead and the write is placed in another slice. Reads never wait for writes.
    * - a write to an address freed by a read
@@ -332,7 +334,9 @@ APB reset alone (``apb_presetn`` low, ``rst_n`` high):
   states while the core side finishes the previous handshake.
 
 Both resets together act as a core reset and an APB reset. At power-up both resets must be asserted
-with both clocks running.
+with both clocks running. Until just after edge S + 1 of that first reset (and the matching
+``apb_pclk`` edge) the block's outputs, ``in*_ready``, ``out*_valid`` and ``apb_pready`` included,
+are undefined, and the neighbours must not take a transfer from them.
 
 APB transfers
 -------------

@@ -218,9 +218,10 @@ and a queue's cells become visible in sequence order.
   of its queue, since port 0 then takes the lower number, and a single place goes to port 0 in
   that case. Without this rule a full queue that holds a cell on one port lets a later cell of
   another queue on the other port overtake that port's waiting cells.
-* A single remaining place, in a queue at 63 or in the one writable slice, goes to one port by a
-  pointer that moves only on such a contest, to the port that lost it. Port 0 wins the first
-  contest after reset. Neither ingress port can then hold the other off.
+* A single remaining place wanted by two cells of one queue, in the queue at 63 or in the slices,
+  goes to the older cell. A single place in the one writable slice wanted by cells of two queues
+  goes to one port by a pointer that moves only on such a contest, to the port that lost it. Port 0
+  wins the first contest after reset. Neither ingress port can then hold the other off.
 * The fill of a queue rises with each admitted cell and falls only when its head departs. A cell
   read ahead of its head frees no fill place until the head departs, and the fill then falls by
   two. The fill falls at the edge after the claim register shows the departure. Admission in that
@@ -652,9 +653,11 @@ die                      292.68 x 195.75 um (57,292 um2)
 core                     290.52 x 193.59 um (56,242 um2), 1.08 um margin
 starting utilization     47.0%, (8,564 + 17,882 um2) over the core
 RTL freeze               the RTL of commit aa0b617 (50,559 cells)
+RTL after R13 to R16     the RTL of commit 25261b3 (52,694 cells, 47.3% starting utilization)
 ======================== ==========================================
 
 The outline comes from the frozen netlist, with scan flip-flops counted at their scan twins, at
 47% starting utilization and 1.5 to 1, on whole sites and rows. From the freeze on it is fixed in
 the floorplan settings and no longer follows the netlist, and an RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. The fixes of R13 to R16 were such changes. They added 36
+registers and 2,135 cells, mostly small ones, and 0.5% of cell area, so the outline stays.
