@@ -653,11 +653,11 @@ die                      292.68 x 195.75 um (57,292 um2)
 core                     290.52 x 193.59 um (56,242 um2), 1.08 um margin
 starting utilization     47.0%, (8,564 + 17,882 um2) over the core
 RTL freeze               the RTL of commit aa0b617 (50,559 cells)
-RTL after R13 to R16     the RTL of commit 25261b3 (52,694 cells, 47.3% starting utilization)
+RTL after R13 to R16     the RTL of commit 25261b3 (53,060 cells, 47.4% starting utilization)
 ======================== ==========================================
 
 The outline comes from the frozen netlist, with scan flip-flops counted at their scan twins, at
 47% starting utilization and 1.5 to 1, on whole sites and rows. From the freeze on it is fixed in
 the floorplan settings and no longer follows the netlist, and an RTL change needs a reason from a
-report, a review or a failing test. The fixes of R13 to R16 were such changes. They added 36
-registers and 2,135 cells, mostly small ones, and 0.5% of cell area, so the outline stays.
+report, a review or a failing test. The fixes of R13 to R16 were such changes. They added 38
+registers and 2,501 cells, mostly small ones, and 0.8% of cell area, so the outline stays.

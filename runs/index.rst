@@ -179,3 +179,23 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - not run
      - 8,564 (scan twins)
      - :doc:`r16_rtl_freeze`
+   * - r17
+     - 515f31a, 52,694 cells
+     - final
+     - -19.6
+     - -40.7
+     - +3.9
+     - 0
+     - 0
+     - not read
+     - :doc:`r17_second_review`
+   * - r18
+     - 25261b3, 53,060 cells
+     - close
+     - +20.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,988 (layout)
+     - :doc:`r17_second_review`
