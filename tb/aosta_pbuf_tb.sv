@@ -1602,6 +1602,87 @@ module aosta_pbuf_tb;
     cycles(20);
   endtask
 
+  // Single cells leave egress 0 of the full buffer, so that exactly one slice place opens at a time. Ingress 0
+  // gets two more cells of other queues than ingress 1, so it wins the last contest before both ports reach
+  // the shared queue, and the pointer then favours ingress 1 while the older shared cell is on ingress 0.
+  task automatic single_places(string where);
+    int     shared;
+    int     checked;
+    int     run;
+    int     last_port;
+    int     taken [2];
+    longint earlier [2];
+    longint sent;
+    string  trace;
+
+    // a queue of egress 1 that neither port holds or offers
+    shared = -1;
+    for (int q = 16; q < 32; q++) begin
+      bit held;
+      held = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        for (int k = 1; k <= 4; k++) begin
+          held |= q == (gen_queue[p] + 32 * 4 - gen_step[p] * k) % 32;
+        end
+      end
+      if (!held && shared < 0) begin
+        shared = q;
+      end
+    end
+
+    for (int k = 0; k < 6; k++) begin
+      send(0, 2 * k, 1'b0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      send(1, 2 * k + 1, 1'b0);
+    end
+    for (int k = 0; k < 5; k++) begin
+      send(0, shared, 1'b0);
+      send(1, shared, 1'b0);
+    end
+    for (int k = 0; k < 3; k++) begin
+      send(0, 12 + 2 * k, 1'b0);
+      send(1, 9 + 2 * k, 1'b0);
+    end
+
+    // one cell out per step, and exactly one cell in while both ports still offer
+    trace = "";
+    checked = 0;
+    run = 0;
+    last_port = -1;
+    while (in_valid == 2'b11 && checked < 40) begin
+      earlier = accepted_total;
+      sent = delivered_total[0];
+      ready_mode[0] = READY_HIGH;
+      cycles(1);
+      ready_mode[0] = READY_LOW;
+      cycles(29);
+      for (int p = 0; p < 2; p++) begin
+        taken[p] = int'(accepted_total[p] - earlier[p]);
+      end
+      trace = {trace, $sformatf(" %0d%0d", taken[0], taken[1])};
+      checked++;
+      if (delivered_total[0] - sent != 1) begin
+        fail($sformatf("%s: egress 0 sent %0d cells for one cycle of ready", where, delivered_total[0] - sent));
+      end
+      if (taken[0] + taken[1] != 1) begin
+        fail($sformatf("%s: %0d cells taken for one free place at step %0d (ingress 0 and 1 per step:%s)", where,
+                       taken[0] + taken[1], checked, trace));
+      end else begin
+        run = taken[0] == 1 && last_port == 0 || taken[1] == 1 && last_port == 1 ? run + 1 : 1;
+        last_port = taken[0] == 1 ? 0 : 1;
+        if (run > 2) begin
+          fail($sformatf("%s: ingress %0d took %0d places in a row while ingress %0d waited (per step:%s)", where,
+                         last_port, run, 1 - last_port, trace));
+        end
+      end
+    end
+    $display("%s: queue %0d shared, cells taken by ingress 0 and 1 per step:%s", where, shared, trace);
+    if (checked < 20) begin
+      fail($sformatf("%s: only %0d steps with both ports offering", where, checked));
+    end
+  endtask
+
   task automatic test_full_buffer();
     logic [31:0] value;
     int          fill_sum;
@@ -1674,6 +1755,9 @@ module aosta_pbuf_tb;
     for (int s = 0; s < 6; s++) begin
       reg_expect(REG_SLICE_OCC + 12'(4 * s), SLICE_CELLS, $sformatf("full_buffer filled again: SLICE_OCC[%0d]", s));
     end
+
+    // single places between both ports
+    single_places("full_buffer single places");
 
     // refill while one port drains
     ready_mode[0] = READY_HIGH;
