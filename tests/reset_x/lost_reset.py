@@ -13,11 +13,15 @@ with open(source) as handle:
 if mode == "rtl":
     text, count = re.subn(r"ready_q <= 1'b0;", "ready_q <= ready_q;", text)
 elif mode == "netlist":
-    name = "\\u_ingress0.ready_q$_SDFF_PP0_ "
-    start = text.find(name)
-    end = text.find(";", start)
-    statement, count = re.subn(r"\.D\([^()]*\)", ".D()", text[start:end]) if start >= 0 else ("", 0)
-    text = text[:start] + statement + text[end:]
+    # the synthesis suffix after the register's name depends on how its reset was mapped
+    matches = list(re.finditer(r"\\u_ingress0\.ready_q\$\S* ", text))
+    if len(matches) == 1:
+        start = matches[0].start()
+        end = text.find(";", start)
+        statement, count = re.subn(r"\.D\([^()]*\)", ".D()", text[start:end])
+        text = text[:start] + statement + text[end:]
+    else:
+        count = len(matches)
 else:
     sys.exit(f"unknown mode {mode}")
 
