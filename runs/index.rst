@@ -191,7 +191,7 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - :doc:`r17_second_review`
    * - r18
      - 25261b3, 53,060 cells
-     - close
+     - close, SIGNOFF PASS
      - +20.0
      - 0
      - +10.3

@@ -133,5 +133,22 @@ single place, whose pointer stops) and 103 (port 0's claim of a single place whe
 older one). Both follow from acceptance order, under which two cells of one queue never contest a
 place, so only cells of two queues at the last writable slice place move the pointer.
 
+The second whole run on the same layout (commit e7c7981, which adds the bench's single-place case
+for those mutants, 55 minutes) ended:
+
+::
+
+  PASS  crossings    8 of 8 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  clocks       16 of 16 items passed
+  setup/func/SS   0.027857 ns (at least 0), in1_data[172] to u_ingress1.input_cell[172]$_DFF_P_/D
+  port_skew/func/SS/clk  0.037292 ns (at most 0.0476), 0 of 1194 port registers over
+  mutants all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 2 set aside)
+  mutants control  100 % (at least 70), 20 of 20 caught
+  SIGNOFF PASS aosta_pbuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those recorded in ``runs/signoff.csv`` by the first run.
+
 The own checks on ``close.v`` passed (scan shift of all eight chains, four-state reset of RTL and
 netlist, SLVT 8.07%). The ECO stage is still untried.

@@ -9,40 +9,56 @@ gating. The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ![Routed layout: six slices in one row, tables in the south-east](doc/layout.png)
 
-The picture shows the routed design of r15 (292.7 x 195.8 um) with its placement density. Ingress
+The picture shows the routed design of r18 (292.7 x 195.8 um) with its placement density. Ingress
 enters on the west edge above the slices, and egress leaves on the east edge below them.
 
 ## Status
 
 The RTL, testbench, protocol models, constraints and the flow to a routed database and merged GDS
-are in. The design is **not signed off**: the one whole sign-off run (r07) ended SIGNOFF FAIL, and
-the layout that carries its fixes (r15) has had only part of the sign-off. The RTL is frozen at
-commit aa0b617, with a fixed outline of 292.68 x 195.75 um (core 290.52 x 193.59 um at 47.0%
-starting utilization). The ECO stage is untried.
+are in. The RTL changed after its first freeze (aa0b617) for four cases of a second review of the
+plan (R13 to R16 in [doc/design_review.rst](doc/design_review.rst)): acceptance order over both
+ingress ports, reset assertion retimed so that no port changes between clock edges, and a retry of
+a head after a read ahead. The RTL is now that of commit 25261b3, inside the fixed outline of
+292.68 x 195.75 um (core 290.52 x 193.59 um, 47.4% starting utilization). The layout r18 ends in a
+close stage that sizes the last setup misses on the routed wires.
+
+The layout r18 is **signed off**: `signoff run signoff/aosta_pbuf.toml` gave SIGNOFF PASS with
+28 checks passing (commit e7c7981, layout flow of 25e8c77), and the project's own checks on its
+netlist passed (scan shift of all eight chains, four-state reset, SLVT share).
+[signoff/pending](signoff/pending) is empty. The kit update by ECO has not been run, so the
+ECO's sign-off is open.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 952 ps, slack at least 0 | +26.0 ps (r07, sign-off); +20.1 ps (r15, sign-off timing only) | `make signoff` |
-| hold at FF, both modes | slack at least 0 | +4.3 ps (r07, sign-off); +9.2 ps (r15) | `make signoff` |
-| port registers from the mean clock arrival | 5% of the period (47.6 ps) | 34.7 ps (r07); 24.7 ps at SS (r15, own report) | `make clock-report` |
-| throughput per egress port, uniform load | at least 99% | 99.50% | `make bench`, +test=workload |
+| core clock, setup at SS with 5% OCV | 952 ps, slack at least 0 | +27.9 ps (r18, sign-off) | `make signoff` |
+| hold at FF, both modes | slack at least 0 | +10.1 ps (r18, sign-off) | `make signoff` |
+| port registers from the mean clock arrival | 5% of the period (47.6 ps) | 37.3 ps at SS, 0 of 1,194 over (r18, sign-off) | sign-off `clocks` |
+| throughput per egress port, uniform load | at least 99% | 99.58% | `make bench`, +test=workload |
+| one backlogged queue per egress port, irregular slices | none set | 100% (92.5% before the retry) | +test=hot_queue |
 | empty-queue latency, no contention | at most 13 cycles | 11 cycles | `make bench`, +test=latency |
-| throughput at RESEQ_DEPTH 3 and 6 | at least 99% | 99.40% and 99.47% | `make depth` |
-| cells | about 50,000 | 50,559 synthesized at RESEQ_DEPTH 5 (r01 chose the depth) | `make synth` |
-| SLVT share | at most 32% of instances | 3.1% (r15 final netlist) | `make checks` |
-| starting utilization | 47% | 47.0% (49.4% after routing) | `make place-check` |
-| static IR drop | 2.5% per rail | VDD 1.89% (13.2 mV), VSS 1.57% (11.0 mV) on r15; VDD 2.63% failed on r07 | sign-off `ir` |
-| DRC | no class beyond a stock block's | pass on r15 (120 of 600 windows, as sign-off samples); r07 had 502 markers at supply via stacks | sign-off `drc` |
-| LVS, routing, equivalence, crossings, gate simulation | clean | pass (r07) | `make signoff` |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is proved to change no output | `make mutants` |
-| power on the workload | none set | 132.1 mW, estimate on typical SRAM views (r07) | sign-off `power` |
+| throughput at RESEQ_DEPTH 3 and 6 | at least 99% | 99.58% and 99.58% | `make depth` |
+| cells | about 50,000 | 53,060 synthesized at RESEQ_DEPTH 5 (50,559 before R13 to R16) | `make synth` |
+| SLVT share | at most 32% of instances | 8.1% (r18 close netlist) | `make checks` |
+| starting utilization | 47% | 47.4% (49.6% after routing) | `make place-check` |
+| static IR drop | 2.5% per rail | VDD 1.89% (13.2 mV), VSS 1.57% (11.0 mV) (r18) | sign-off `ir` |
+| DRC | no class beyond a stock block's | pass (r18, 120 of 600 windows, as sign-off samples) | sign-off `drc` |
+| LVS, routing, equivalence, crossings, gate simulation | clean | pass (r18) | `make signoff` |
+| mutants | 85% of all and 70% of control mutants | 29 of 30 and 20 of 20; the survivor is proved to change no output | `make mutants` |
+| power on the workload | none set | 132.1 mW, estimate on typical SRAM views (r18) | sign-off `power` |
 
-Figures come from the run records in [runs/](runs/index.rst); the r07 and r15 layouts were built
-from commit fca8834's RTL with the egress output reset of aa0b617. Figures that rest on the
-typical-only SRAM views are estimates.
+Figures come from the run records in [runs/](runs/index.rst), r17 and r18 in
+[runs/r17_second_review.rst](runs/r17_second_review.rst), built from commit 25261b3's RTL; the
+sign-off, bench, mutant and depth figures are from commit e7c7981. Figures that rest on the typical-only
+SRAM views are estimates.
 
-[signoff/pending](signoff/pending) lists open items with their figures; it is empty because no
-check is known to fail on r15, but the whole sign-off has not yet been run on that layout.
+Open:
+
+* The ECO stage (`flow/eco.tcl`) for the kit update is untried, and so is its sign-off.
+* The layout keeps +27.9 ps of setup at SS, near the plan's 25 ps margin for the kit update's
+  capacitance and below its 50 ps on the crossbar wires.
+* The cell count is 6% above the requirement's estimate of about 50,000. `RESEQ_DEPTH` stays at
+  5, which the first synthesis set.
+* make decides by file dates, so a fresh clone rebuilds every result.
 
 ## Layout of the repository
 
@@ -52,7 +68,7 @@ check is known to fail on r15, but the whole sign-off has not yet been run on th
 | `tb/` | self-checking testbench, reference model, macro simulation models |
 | `model/` | Murphi models of the egress ordering protocol (`make model`) |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout stages: setup, floorplan, pins, power grid, scan, placement, clock tree, routing, ECO |
+| `flow/` | layout stages: setup, floorplan, pins, power grid, scan, placement, clock tree, routing, final repair, close, ECO |
 | `tools/` | the tool layer: synthesis script, tool commands, equivalence job; see [tools/README.rst](tools/README.rst) |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
@@ -67,7 +83,8 @@ design, the project's checks of the placed design and their self-tests, equivale
 placed netlist with the RTL, the scan shift, four-state reset and SLVT checks, and the depth
 test. `make signoff` builds every result from the RTL to the merged GDS, runs the project's own
 checks on the final netlist and then the whole sign-off. Other targets: `make synth`,
-`make place`, `make cts`, `make route`, `make final`, `make model` (outside CI), `make lint`.
+`make place`, `make cts`, `make route`, `make final` (through the close stage, whose database is
+signed off), `make model` (outside CI), `make lint`.
 
 The project needs the machine's EDA tools (synthesis, place and route, simulation and
 equivalence as named in `tools/`), OpenROAD, Verilator, Yosys, Python 3, Tcl with tcllib, the
