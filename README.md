@@ -58,6 +58,10 @@ Open:
   capacitance and below its 50 ps on the crossbar wires.
 * The cell count is 6% above the requirement's estimate of about 50,000. `RESEQ_DEPTH` stays at
   5, which the first synthesis set.
+* The bench reaches the Murphi models' cases through the ports only. Case 6 (every read-ahead
+  entry held at once) cannot be forced or seen there, in case 4 only 1 of 80 cells meets a
+  conflict, and `egress_stall`'s check that its pool rounds read cells ahead has not been seen to
+  fail.
 * make decides by file dates, so a fresh clone rebuilds every result.
 
 ## Layout of the repository
