@@ -75,3 +75,16 @@ min = 99.0
 [[goal]]
 figure = "bench_empty_queue_latency_cycles"
 max = 13
+
+# OUTLINE
+# Fixed at RTL freeze: 292.68 x 195.75 um from the frozen netlist at 47% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 57290.0
+max = 57295.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
