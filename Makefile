@@ -16,6 +16,26 @@ all: place
 # The last netlist of the flow that CI runs is the placed one, with scan.
 EQUIV_NETLIST := $(BUILD)/flow/place.v
 
+# CONTENT STAMPS
+# A target depends on stamps of the files it reads, so that a fresh checkout with its build kept
+# redoes nothing. A stamp holds the file's SHA-256 and is rewritten only when that changes.
+STAMP_DIR := $(BUILD)/stamps
+stamp      = $(addsuffix .sha256,$(addprefix $(STAMP_DIR)/,$(1)))
+DRY_RUN   := $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
+
+.PHONY: FORCE
+.NOTINTERMEDIATE: $(STAMP_DIR)/%.sha256
+
+ifeq ($(DRY_RUN),)
+$(STAMP_DIR)/%.sha256: % FORCE
+	@scripts/content_stamp.sh $(STAMP_DIR) $<
+else
+# make -n prints every recipe line, even one that it runs, so the stamp is kept by $(shell),
+# which prints nothing.
+$(STAMP_DIR)/%.sha256: % FORCE
+	+$(shell scripts/content_stamp.sh --dry-run $(if $(filter $<,$?),--newer) $(STAMP_DIR) $< || echo false)
+endif
+
 # tool commands and the synthesis and equivalence rules
 include tools/tools.mk
 

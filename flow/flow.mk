@@ -1,6 +1,7 @@
 # LAYOUT FLOW
 # Included by the top Makefile after tools/tools.mk, which sets PNR_CMD: the router's
-# command that runs one Tcl script and exits non-zero on an error.
+# command that runs one Tcl script and exits non-zero on an error. The top Makefile also
+# gives stamp, which names the content stamps of files.
 
 FLOW_BUILD ?= build/flow
 NETLIST    ?= build/synth/aosta_pbuf.v
@@ -17,18 +18,23 @@ floorplan: $(FLOW_BUILD)/scan_swap.def
 place: $(FLOW_PLACED)
 
 # STAGES
-$(FLOW_BUILD)/floorplan.odb:    flow/floorplan.tcl $(FLOW_SETTINGS) $(NETLIST) $(FLOW_SDC)
-$(FLOW_BUILD)/pins.odb:         flow/pins.tcl $(FLOW_BUILD)/floorplan.odb
-$(FLOW_BUILD)/pdn.odb:          flow/pdn.tcl $(FLOW_BUILD)/pins.odb
-$(FLOW_BUILD)/scan_swap.odb:    flow/scan_swap.tcl $(FLOW_BUILD)/pdn.odb
-$(FLOW_BUILD)/place_global.odb: flow/place_global.tcl $(FLOW_BUILD)/scan_swap.odb
-$(FLOW_BUILD)/scan_stitch.odb:  flow/scan_stitch.tcl $(FLOW_BUILD)/place_global.odb
-$(FLOW_BUILD)/place.odb:        flow/place.tcl $(FLOW_BUILD)/scan_stitch.odb
-$(FLOW_BUILD)/cts.odb:          flow/cts.tcl $(FLOW_BUILD)/place.odb
-$(FLOW_BUILD)/route.odb:        flow/route.tcl $(FLOW_BUILD)/cts.odb
-$(FLOW_BUILD)/final.odb:        flow/final.tcl $(FLOW_BUILD)/route.odb
-$(FLOW_BUILD)/close.odb:        flow/close.tcl $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/eco.odb:          flow/eco.tcl $(FLOW_BUILD)/close.odb
+# Every stage reads the settings and the functional SDC, its own script and the database of the
+# stage before it. The final and close stages also read the shift-mode SDC.
+FLOW_STAGES := floorplan pins pdn scan_swap place_global scan_stitch place cts route final close eco
+$(FLOW_STAGES:%=$(FLOW_BUILD)/%.odb): $(call stamp,$(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_BUILD)/floorplan.odb:    $(call stamp,flow/floorplan.tcl $(NETLIST))
+$(FLOW_BUILD)/pins.odb:         $(call stamp,flow/pins.tcl $(FLOW_BUILD)/floorplan.odb)
+$(FLOW_BUILD)/pdn.odb:          $(call stamp,flow/pdn.tcl $(FLOW_BUILD)/pins.odb)
+$(FLOW_BUILD)/scan_swap.odb:    $(call stamp,flow/scan_swap.tcl $(FLOW_BUILD)/pdn.odb)
+$(FLOW_BUILD)/place_global.odb: $(call stamp,flow/place_global.tcl $(FLOW_BUILD)/scan_swap.odb)
+$(FLOW_BUILD)/scan_stitch.odb:  $(call stamp,flow/scan_stitch.tcl $(FLOW_BUILD)/place_global.odb)
+$(FLOW_BUILD)/place.odb:        $(call stamp,flow/place.tcl $(FLOW_BUILD)/scan_stitch.odb)
+$(FLOW_BUILD)/cts.odb:          $(call stamp,flow/cts.tcl $(FLOW_BUILD)/place.odb)
+$(FLOW_BUILD)/route.odb:        $(call stamp,flow/route.tcl $(FLOW_BUILD)/cts.odb)
+$(FLOW_BUILD)/final.odb:        $(call stamp,flow/final.tcl $(SHIFT_SDC) $(FLOW_BUILD)/route.odb)
+$(FLOW_BUILD)/close.odb:        $(call stamp,flow/close.tcl $(SHIFT_SDC) $(FLOW_BUILD)/final.odb)
+$(FLOW_BUILD)/eco.odb:          $(call stamp,flow/eco.tcl $(FLOW_BUILD)/close.odb)
 
 $(FLOW_BUILD)/%.odb:
 	$(if $(PNR_CMD),,$(error PNR_CMD is not set: include tools/tools.mk first))
@@ -42,11 +48,11 @@ $(FLOW_BUILD)/%.odb:
 	fi
 
 # DEF FOR SIGN-OFF AND CHECKS
-$(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb flow/write_def.tcl
+$(FLOW_BUILD)/%.def: $(call stamp,$(FLOW_BUILD)/%.odb flow/write_def.tcl $(FLOW_SETTINGS))
 	DEF_STAGE=$* $(PNR_CMD) flow/write_def.tcl > $(FLOW_BUILD)/logs/$*_def.log 2>&1 || \
 	  { tail -n 30 $(FLOW_BUILD)/logs/$*_def.log; exit 1; }
 
-$(FLOW_BUILD)/reports/%_timing.rpt: $(FLOW_BUILD)/%.odb flow/report.tcl
+$(FLOW_BUILD)/reports/%_timing.rpt: $(call stamp,$(FLOW_BUILD)/%.odb flow/report.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 	REPORT_STAGE=$* $(PNR_CMD) flow/report.tcl > $(FLOW_BUILD)/logs/$*_report.log 2>&1 || \
 	  { tail -n 30 $(FLOW_BUILD)/logs/$*_report.log; exit 1; }
 	@head -n 4 $@
@@ -76,28 +82,35 @@ final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/reports/final_timing.rpt \
        $(FLOW_BUILD)/reports/close_shift_timing.rpt clock-report
 
 # GDS, MERGED WITH THE CELLS' LAYOUTS
-$(FLOW_BUILD)/close.gds: $(FLOW_BUILD)/close.def scripts/merge_gds.sh
-	scripts/merge_gds.sh $< $@
+$(FLOW_BUILD)/close.gds: $(call stamp,$(FLOW_BUILD)/close.def scripts/merge_gds.sh)
+	scripts/merge_gds.sh $(FLOW_BUILD)/close.def $@
 
 # SHIFT-MODE TIMING OF THE SIGNED-OFF LAYOUT
-$(FLOW_BUILD)/reports/close_shift_timing.rpt: $(FLOW_BUILD)/close.odb flow/report.tcl $(SHIFT_SDC)
+$(FLOW_BUILD)/reports/close_shift_timing.rpt: \
+    $(call stamp,$(FLOW_BUILD)/close.odb flow/report.tcl $(FLOW_SETTINGS) $(SHIFT_SDC))
 	REPORT_STAGE=close REPORT_NAME=close_shift_timing FLOW_SDC=$(SHIFT_SDC) $(PNR_CMD) flow/report.tcl \
 	  > $(FLOW_BUILD)/logs/close_shift_report.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/close_shift_report.log; exit 1; }
 	@head -n 4 $@
 
 # CLOCK TREE, ONE CORNER A SESSION
-CLOCK_STAGE ?= close
-clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb scripts/clock_report.tcl
+# A corner that fails loses its report, so that the three are made again.
+CLOCK_STAGE   ?= close
+CLOCK_REPORTS := $(foreach corner,slow typical fast,$(FLOW_BUILD)/reports/clock_$(CLOCK_STAGE)_$(corner).rpt)
+clock-report: $(CLOCK_REPORTS)
+
+$(CLOCK_REPORTS) &: \
+    $(call stamp,$(FLOW_BUILD)/$(CLOCK_STAGE).odb scripts/clock_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 	@for corner in slow typical fast; do \
 	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(PNR_CMD) scripts/clock_report.tcl \
 	    > $(FLOW_BUILD)/logs/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 || \
-	    { tail -n 20 $(FLOW_BUILD)/logs/clock_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	    { tail -n 20 $(FLOW_BUILD)/logs/clock_$(CLOCK_STAGE)_$$corner.log; \
+	      rm -f $(FLOW_BUILD)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt; exit 1; }; \
 	  cat $(FLOW_BUILD)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt; \
 	done
 eco: $(FLOW_BUILD)/eco.def
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)
+	rm -rf $(FLOW_BUILD) $(STAMP_DIR)/$(FLOW_BUILD)
 
 # CONSTRAINTS, MACROS AND SUPPLIES OF THE PLACED DESIGN
 # The SDC is read again here, so a name that matches nothing shows as a warning in this log.

@@ -22,7 +22,7 @@ checks: scan-shift four-state-reset slvt-share
 checks-selftest: scan-shift-selftest four-state-reset-selftest slvt-share-selftest
 
 # CELL MODELS
-$(CELL_MODELS): scripts/liberty_models.py $(CELL_LIBS)
+$(CELL_MODELS): $(call stamp,scripts/liberty_models.py $(CELL_LIBS))
 	@mkdir -p $(@D)
 	python3 scripts/liberty_models.py $(CELL_LIBS) -o $@ > $(@D)/cells.log || { cat $(@D)/cells.log; rm -f $@; exit 1; }
 	@head -n 1 $(@D)/cells.log
