@@ -49,7 +49,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(SS_LIB_FILES)
+$(SYNTH_NETLIST): $(call stamp,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(SS_LIB_FILES))
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
 	SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(SYNTH_DIR) \
