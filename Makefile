@@ -39,6 +39,9 @@ endif
 # tool commands and the synthesis and equivalence rules
 include tools/tools.mk
 
+# kit update for the ECO, ahead of the layout stages that read it
+include eco/kit.mk
+
 # layout stages
 include flow/flow.mk
 
