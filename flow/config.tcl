@@ -125,4 +125,5 @@ set final_neighbourhood  1.0        ;# um round a changed cell whose nets are ro
 # The kit update writes an updated copy of the platform and its list of banned cells.
 set eco_platform_dir [expr {[info exists ::env(ECO_PLATFORM)] ? $::env(ECO_PLATFORM) : "build/eco/platform"}]
 set eco_neighbourhood 2.0           ;# um round a changed cell whose nets are routed again
+set eco_setup_margin 12.0           ;# ps, as in the final stage
 set eco_banned_file  [expr {[info exists ::env(ECO_BANNED)] ? $::env(ECO_BANNED) : "$eco_platform_dir/banned_cells.txt"}]

@@ -12,7 +12,7 @@ export FLOW_BUILD NETLIST FLOW_SDC SHIFT_SDC
 FLOW_SETTINGS := flow/config.tcl flow/setup.tcl
 FLOW_PLACED   := $(FLOW_BUILD)/place.def $(FLOW_BUILD)/scan_swap.def $(FLOW_BUILD)/reports/place_timing.rpt
 
-.PHONY: place-constraints place-constraints-selftest floorplan place place-check place-check-selftest place-picture cts route final clock-report eco clean-flow
+.PHONY: place-constraints place-constraints-selftest floorplan place place-check place-check-selftest place-picture cts route final clock-report eco path-classes path-classes-eco clean-flow
 
 floorplan: $(FLOW_BUILD)/scan_swap.def
 place: $(FLOW_PLACED)
@@ -34,7 +34,7 @@ $(FLOW_BUILD)/cts.odb:          $(call stamp,flow/cts.tcl $(FLOW_BUILD)/place.od
 $(FLOW_BUILD)/route.odb:        $(call stamp,flow/route.tcl $(FLOW_BUILD)/cts.odb)
 $(FLOW_BUILD)/final.odb:        $(call stamp,flow/final.tcl $(SHIFT_SDC) $(FLOW_BUILD)/route.odb)
 $(FLOW_BUILD)/close.odb:        $(call stamp,flow/close.tcl $(SHIFT_SDC) $(FLOW_BUILD)/final.odb)
-$(FLOW_BUILD)/eco.odb:          $(call stamp,flow/eco.tcl $(FLOW_BUILD)/close.odb)
+$(FLOW_BUILD)/eco.odb:          $(call stamp,flow/eco.tcl $(SHIFT_SDC) $(FLOW_BUILD)/close.odb) $(KIT_STAMP)
 
 $(FLOW_BUILD)/%.odb:
 	$(if $(PNR_CMD),,$(error PNR_CMD is not set: include tools/tools.mk first))
@@ -85,12 +85,35 @@ final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/reports/final_timing.rpt \
 $(FLOW_BUILD)/close.gds: $(call stamp,$(FLOW_BUILD)/close.def scripts/merge_gds.sh)
 	scripts/merge_gds.sh $(FLOW_BUILD)/close.def $@
 
+$(FLOW_BUILD)/eco.gds: $(call stamp,$(FLOW_BUILD)/eco.def scripts/merge_gds.sh)
+	scripts/merge_gds.sh $(FLOW_BUILD)/eco.def $@
+
 # SHIFT-MODE TIMING OF THE SIGNED-OFF LAYOUT
-$(FLOW_BUILD)/reports/close_shift_timing.rpt: \
-    $(call stamp,$(FLOW_BUILD)/close.odb flow/report.tcl $(FLOW_SETTINGS) $(SHIFT_SDC))
-	REPORT_STAGE=close REPORT_NAME=close_shift_timing FLOW_SDC=$(SHIFT_SDC) $(PNR_CMD) flow/report.tcl \
-	  > $(FLOW_BUILD)/logs/close_shift_report.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/close_shift_report.log; exit 1; }
+$(FLOW_BUILD)/reports/%_shift_timing.rpt: \
+    $(call stamp,$(FLOW_BUILD)/%.odb flow/report.tcl $(FLOW_SETTINGS) $(SHIFT_SDC))
+	REPORT_STAGE=$* REPORT_NAME=$*_shift_timing FLOW_SDC=$(SHIFT_SDC) $(PNR_CMD) flow/report.tcl \
+	  > $(FLOW_BUILD)/logs/$*_shift_report.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$*_shift_report.log; exit 1; }
 	@head -n 4 $@
+
+# PATH CLASSES AND HOLD BUFFERS
+# The worst slack of each path class at SS and FF, and the hold buffers by the path they pad.
+# The frozen layout is also timed under the updated kit, as the ECO's starting point.
+$(FLOW_BUILD)/reports/%_path_classes.rpt: $(call stamp,$(FLOW_BUILD)/%.odb flow/path_classes.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+	REPORT_STAGE=$* $(PNR_CMD) flow/path_classes.tcl > $(FLOW_BUILD)/logs/$*_path_classes.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_path_classes.log; exit 1; }
+	@cat $@
+
+$(FLOW_BUILD)/reports/close_updated_kit_path_classes.rpt: \
+    $(call stamp,$(FLOW_BUILD)/close.odb flow/path_classes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)) $(KIT_STAMP)
+	REPORT_STAGE=close REPORT_KIT=updated $(PNR_CMD) flow/path_classes.tcl \
+	  > $(FLOW_BUILD)/logs/close_updated_kit_path_classes.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/close_updated_kit_path_classes.log; exit 1; }
+	@cat $@
+
+$(FLOW_BUILD)/reports/%_hold_buffers.rpt: $(call stamp,$(FLOW_BUILD)/%.odb flow/hold_buffers.tcl $(FLOW_SETTINGS))
+	REPORT_STAGE=$* $(PNR_CMD) flow/hold_buffers.tcl > $(FLOW_BUILD)/logs/$*_hold_buffers.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_hold_buffers.log; exit 1; }
+	@cat $@
 
 # CLOCK TREE, ONE CORNER A SESSION
 # A corner that fails loses its report, so that the three are made again.
@@ -107,7 +130,14 @@ $(CLOCK_REPORTS) &: \
 	      rm -f $(FLOW_BUILD)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt; exit 1; }; \
 	  cat $(FLOW_BUILD)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt; \
 	done
-eco: $(FLOW_BUILD)/eco.def
+# The ECO under the updated kit, on the signed-off frozen layout.
+eco: $(FLOW_BUILD)/eco.def $(FLOW_BUILD)/eco.gds $(FLOW_BUILD)/reports/eco_timing.rpt \
+     $(FLOW_BUILD)/reports/eco_shift_timing.rpt
+	@cat $(FLOW_BUILD)/reports/eco.rpt
+
+path-classes: $(FLOW_BUILD)/reports/close_path_classes.rpt $(FLOW_BUILD)/reports/close_hold_buffers.rpt
+path-classes-eco: $(FLOW_BUILD)/reports/close_updated_kit_path_classes.rpt $(FLOW_BUILD)/reports/eco_path_classes.rpt \
+                  $(FLOW_BUILD)/reports/eco_hold_buffers.rpt
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(STAMP_DIR)/$(FLOW_BUILD)
