@@ -41,3 +41,5 @@ kit-check-selftest:
 	    { cat $(ECO_DIR)/kit_check_selftest.txt; echo "kit check selftest: no line $$line"; exit 1; }; \
 	done
 	@grep -c '^FAIL' $(ECO_DIR)/kit_check_selftest.txt | sed 's/^/kit check rejects the unmodified kit with failed checks: /'
+
+$(ECO_PLATFORM)/banned_cells.txt: $(KIT_STAMP) ;
