@@ -45,8 +45,9 @@ include eco/kit.mk
 # layout stages
 include flow/flow.mk
 
-# the project's own checks of netlists and RTL
+# the project's own checks of netlists and RTL, and of the ECO against the frozen build
 include scripts/checks.mk
+include scripts/eco_checks.mk
 
 # RTL CHECKS
 lint:
@@ -69,11 +70,24 @@ early: $(BUILD)/flow/place.def
 	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
 # WHOLE SIGN-OFF
-# Every result from the synthesized netlist to the merged GDS, the project's own checks on the
-# final netlist, and the sign-off command.
-signoff: final
-	$(MAKE) checks NETLIST_FINAL=$(BUILD)/flow/close.v SCAN_CHAINS=$(BUILD)/flow/scan_chains_tree.txt
-	signoff run $(CONFIG) -j $(THREADS)
+# Every result from the RTL to the merged GDS of the frozen build and of the ECO, the project's own
+# checks on both final netlists, and the sign-off command on both layouts. Every step runs, and
+# the target fails at the end if any step failed. RECORD=--record writes the figures to runs/.
+RECORD ?=
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+signoff: final eco
+	@failed=""; \
+	$(MAKE) --no-print-directory checks NETLIST_FINAL=$(BUILD)/flow/close.v \
+	  SCAN_CHAINS=$(BUILD)/flow/scan_chains_tree.txt || failed="$$failed checks"; \
+	signoff run $(CONFIG) -j $(THREADS) $(RECORD) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory checks NETLIST_FINAL=$(BUILD)/flow/eco.v CHECKS_BUILD=$(BUILD)/checks_eco \
+	  SCAN_CHAINS=$(BUILD)/flow/scan_chains_tree.txt || failed="$$failed eco-checks"; \
+	$(MAKE) --no-print-directory kit-check kit-check-selftest eco-banned eco-banned-selftest \
+	  frozen-diff frozen-diff-selftest || failed="$$failed eco-targets"; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(RECORD) || failed="$$failed signoff-eco"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both sign-offs and all own checks passed"
 
 # CONTINUOUS INTEGRATION
 ci: bench mutants place place-constraints place-constraints-selftest place-check place-check-selftest early equiv checks checks-selftest depth

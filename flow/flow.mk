@@ -47,6 +47,11 @@ $(FLOW_BUILD)/%.odb:
 	  tail -n 30 $(FLOW_BUILD)/logs/$*.log; rm -f $@; exit 1; \
 	fi
 
+# NETLISTS
+# The close and ECO stages write their netlists with their databases.
+$(FLOW_BUILD)/close.v: $(FLOW_BUILD)/close.odb ;
+$(FLOW_BUILD)/eco.v: $(FLOW_BUILD)/eco.odb ;
+
 # DEF FOR SIGN-OFF AND CHECKS
 $(FLOW_BUILD)/%.def: $(call stamp,$(FLOW_BUILD)/%.odb flow/write_def.tcl $(FLOW_SETTINGS))
 	DEF_STAGE=$* $(PNR_CMD) flow/write_def.tcl > $(FLOW_BUILD)/logs/$*_def.log 2>&1 || \
