@@ -42,8 +42,9 @@ include tools/tools.mk
 # kit update for the ECO, ahead of the layout stages that read it
 include eco/kit.mk
 
-# layout stages
+# layout stages and the hand-off views
 include flow/flow.mk
+include flow/views.mk
 
 # the project's own checks of netlists and RTL, and of the ECO against the frozen build
 include scripts/checks.mk
