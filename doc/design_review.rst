@@ -4,8 +4,10 @@ Aosta-PBUF design review
 The review was made against the requirements and the plan before design work began. Concrete
 cases were worked through the plan cycle by cycle and its budgets were recomputed. Only faults that
 could be shown with a failing case were kept, and the plan carries the fixes below. Items M1 to M3
-came later from the Murphi models of the egress side ("Egress ordering models"), and items R13 to
-R16 from a second review of the plan, whose cases were then run on the design as built. Bench runs
+came later from the Murphi models of the egress side ("Egress ordering models"), items R13 to
+R16 from a second review of the plan, and items R17 to R20 from a review of the changed
+architecture (R13 to R16) against the requirements and the plan. The cases of both later reviews
+were run on the design as built. Bench runs
 are named by their ``+test=NAME`` argument, and model runs by their names in ``model/run``.
 
 .. list-table::
@@ -195,3 +197,43 @@ are named by their ``+test=NAME`` argument, and model runs by their names in ``m
        before the units take their reset values, from a flip-flop.
      - ``+test=core_reset`` and ``+test=apb_reset`` (resets at several points in a cycle, pins
        stable between edges), timing of the closed ports in both modes
+   * - R17
+     - A core reset alone of 4 to 16 ``clk`` cycles falls while an APB write's handshake is in flight.
+       The bridge sees the reset through its synchronizer and ends the write with
+       ``apb_pslverr``, but the core leaves reset while the request is still high and performs the
+       write, so ``SCRATCH`` keeps a value whose write was reported as failed. The reset also
+       clears the core's acknowledge while the request is high, so a request can be answered twice.
+     - serious
+     - The core's side of the handshake follows the APB reset, through a synchronizer of its own in
+       the core domain, and no longer the core reset. The bridge no longer watches the core reset
+       and ends every transfer on the acknowledge. During a core reset the core's side answers
+       each request with an error and no effect.
+     - ``+test=core_reset`` (core resets of 4, 5, 8, 16 and 30 cycles falling at every cycle of a
+       read's or write's handshake, then back-to-back reads of ``ID`` and ``SCRATCH``; 30 of 610
+       cases failed before the fix)
+   * - R18
+     - ``in*_ready`` and ``out*_valid`` are gated by the synchronized core reset at the pins. The
+       second synchronizer flop is then a start point of the ingress ready path, whose budget is
+       302 ps, and the plan gave that path no budget.
+     - minor
+     - The path is timed with the port budgets and its flop's clock arrival is held with the port
+       registers. It meets them (r19: 83.4 ps of setup slack at SS to ``in0_ready``, 125.8 ps to
+       ``out1_valid``). The plan's port budgets now name it.
+     - sign-off timing (port budgets and clock offsets at the port registers)
+   * - R19
+     - The workload run gives 99.58% at depth 5 (99.40% at 3 and 99.47% at 6), while the plan
+       asked for one cell per cycle and gave no pass figure.
+     - minor
+     - The pass figure is the specification's limit, at least 99.0% on each egress port under
+       uniform load, held by the sign-off goal. Full rate would need the allocator to avoid the slice
+       of a cell's predecessor, which the plan declines.
+     - ``+test=workload`` (goal ``bench_port_throughput_pct``), ``make depth``
+   * - R20
+     - At power-up with ``rst_n`` low, both synchronizer flops start unknown, so ``in*_ready`` and
+       ``out*_valid`` are unknown through the second edge, and the plan did not say so.
+     - minor
+     - The plan and the interface specification state that each clock must run during its reset,
+       that the ports are defined from just after the second edge that samples the reset low, and
+       that the neighbours hold ``valid`` and ``psel`` low until then.
+     - ``+test=core_reset`` and ``+test=apb_reset`` (the bench judges the ports from that edge on),
+       four-state reset check

@@ -307,19 +307,20 @@ Core reset alone (``rst_n`` low, ``apb_presetn`` high):
   reset values from edge S + 2.
 * All cells in the block are discarded. Queues, slices and sequence numbers return to empty and 0,
   the counters to 0, ``CTRL`` to 0x0000_000F and ``SCRATCH`` to 0.
-* The APB side sees the core reset two or three ``apb_pclk`` edges after edge S + 1. While
-  it does, each APB transfer ends in its first access-phase cycle with ``apb_pslverr`` high and
-  ``apb_prdata`` 0, and has no effect. A transfer that was waiting for the core ends the same way.
-* A transfer that ends normally before the APB side sees the reset loses its effect to the reset,
-  since the reset clears all core registers.
-* A core reset shorter than three ``apb_pclk`` cycles may pass unseen by the APB side. A transfer
-  waiting for the core then completes normally after the core leaves reset, and a write may keep
-  its effect or lose it to the reset.
+* APB transfers go on through a core reset with their usual wait states. The core side takes
+  each transfer at one ``clk`` edge, at least two ``clk`` cycles after the transfer's setup edge
+  and at least three ``apb_pclk`` cycles before the edge at which it ends. A transfer taken at an
+  edge from S + 2 up to the edge at which the core leaves reset ends with ``apb_pslverr`` high
+  and ``apb_prdata`` 0, and has no effect. A transfer taken at an edge up to S + 1, or after the
+  core leaves reset, ends normally, and a read taken up to S + 1 returns the value from before
+  the reset.
+* A write that ends normally and was taken at an edge up to S + 1 loses its effect to the reset,
+  since the reset clears all core registers. No transfer is taken twice, however short the reset.
 * After ``rst_n`` rises, the core leaves reset at the second ``clk`` edge and ``in*_ready`` rises
   at the third, so the first cell can transfer at the fourth edge. When ``rst_n`` rises close to an
   edge, each of these can come one edge later. A sender must wait for ``in*_ready`` as usual.
-* An APB transfer whose access phase begins within four ``apb_pclk`` cycles after ``rst_n`` rises
-  ends either as in reset or normally, never partly. Later transfers are normal.
+* An APB transfer taken by the core side in the edges around the release ends either as in reset
+  or normally, never partly. Later transfers are normal.
 
 APB reset alone (``apb_presetn`` low, ``rst_n`` high):
 

@@ -402,20 +402,26 @@ Clocks, resets and test
 All core logic runs on ``clk``, and only the APB bridge runs on ``apb_pclk``. A register access
 crosses by a four-phase request and acknowledge through two-flop synchronizers. Address, write data
 and read data are held stable while the request or the acknowledge is high, and these crossing
-paths are constrained to one core period. A reset of either side leaves no half-done handshake.
+paths are constrained to one core period. The core's side of the handshake (request synchronizer and
+acknowledge) follows the APB reset through a synchronizer of its own in the core domain, not the
+core reset, so a core reset never cuts a handshake short and no request is answered twice.
 
 * ``rst_n`` and ``apb_presetn`` each reach their domain through a two-flop reset synchronizer that
   retimes both the assertion and the release. A reset that asserts between edges therefore
   changes no port before the next edge, where a neighbour on the same clock could see a transfer
-  that the block does not complete.
+  that the block does not complete. Each clock must run while its reset is asserted, and the
+  ports are defined only from just after the second edge that samples the reset low. At power-up
+  the neighbours keep ``in*_valid``, ``out*_ready`` and ``apb_psel`` low until then.
 * All units use synchronous resets from the synchronized reset, because ASAP7 scan flip-flops
   have no reset pin. Data registers need no reset, and control bits do.
 * ``in*_ready``, ``out*_valid`` and ``apb_pready`` are also gated by the synchronized reset just
   before their pins. They fall at the edge after which the units take their reset values, so no
-  port takes a transfer while the logic behind it is in reset.
-* During a core reset the ports take no transfer, buffered cells are discarded, and APB accesses
-  end at once with ``apb_pslverr``. During an APB reset the core keeps moving cells with its present
-  configuration. The interface specification gives each domain's reset at the ports.
+  port takes a transfer while the logic behind it is in reset. The second synchronizer flop is
+  then a start point of those port paths, with the same budget as the port registers.
+* During a core reset the ports take no transfer and buffered cells are discarded. APB accesses go
+  on with their usual wait states, and the core's side answers each one taken during the reset
+  with ``apb_pslverr`` and no effect. During an APB reset the core keeps moving cells with its
+  present configuration. The interface specification gives each domain's reset at the ports.
 
 Clock gates sit behind ``pbuf_clock_gate`` on the slice input data registers, the resequencer
 entries, the input, skid and header registers of the ingress ports and the configuration
@@ -513,7 +519,10 @@ This specification and a SystemVerilog reference model come before the RTL. The 
 top-level testbench compares each cell that leaves with the model, per queue, and checks that no
 cell is lost or duplicated. Its runs are workload, latency, hot_queue, conflicts, stalls,
 full_buffer, queue_limit, egress_stall, core_reset, apb_reset, registers and same_queue. The
-workload run prints the throughput figure and gives the activity for power. A short test outside
+workload run prints the throughput figure and gives the activity for power. The specification's
+limit for that figure is 99.0% of one cell per cycle on each egress port under uniform load, which
+the sign-off goal ``bench_port_throughput_pct`` holds. The rest of a cycle in a hundred is ties
+that neither port can read past. A short test outside
 the sign-off bench repeats the workload at ``RESEQ_DEPTH`` 3 and 6. The design review table names
 the run that covers each finding.
 
@@ -592,7 +601,9 @@ Port budgets
 * Ingress inputs have 952 - 620 - 30 = 302 ps for the wire and setup of the input register, so
   the input registers sit at the pins.
 * ``in*_ready`` has the same 302 ps for clock-to-output and wire, so it comes straight from a
-  register at the pin.
+  register at the pin. The core reset synchronizer's second flop closes it through one gate at the
+  pin and must meet the same budget, so its path to the pins is timed with the port budgets and
+  its clock arrival is held to the port registers' offset from the mean.
 * Egress ports have 952 - 430 - 30 = 492 ps. ``out*_ready`` feeds only a short path into
   registers, and ``out*_valid``, ``out*_data``, ``out*_queue`` and ``out*_eop`` come straight from
   the output register.

@@ -92,7 +92,7 @@ set port_buffer        BUFx2_ASAP7_75t_R
 # time against scan_out as a crossing.
 set scan_sync_first    {*_sync.meta*}
 # The reset synchronizers stay off the chains, since scan_mode bypasses them.
-set scan_kept_flops   {u_core_reset.* u_apb_reset.*}
+set scan_kept_flops   {u_core_reset.* u_apb_reset.* u_handshake_reset.*}
 # flop to scan flop, by drive strength
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 

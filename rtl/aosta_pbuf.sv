@@ -73,6 +73,17 @@ module aosta_pbuf #(
     .rst_out_n (apb_rst_n)
   );
 
+  // The core's side of the register handshake follows the APB reset, so that a core reset never
+  // cuts a handshake short.
+  logic handshake_rst_n;
+
+  pbuf_reset_sync u_handshake_reset (
+    .clk       (clk),
+    .rst_in_n  (apb_presetn),
+    .scan_mode (scan_mode),
+    .rst_out_n (handshake_rst_n)
+  );
+
   // Scan chains are stitched after placement.
   assign scan_out = '0;
 
@@ -448,7 +459,6 @@ module aosta_pbuf #(
   pbuf_apb u_apb (
     .apb_pclk    (apb_pclk),
     .apb_rst_n   (apb_rst_n),
-    .core_rst_n  (core_rst_n),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
@@ -469,6 +479,7 @@ module aosta_pbuf #(
   pbuf_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .handshake_rst_n (handshake_rst_n),
     .scan_en         (scan_en),
     .reg_req         (reg_req),
     .reg_addr        (reg_addr),

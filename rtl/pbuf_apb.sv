@@ -2,7 +2,6 @@
 module pbuf_apb (
   input  logic        apb_pclk,
   input  logic        apb_rst_n,
-  input  logic        core_rst_n,
 
   // APB
   input  logic        apb_psel,
@@ -24,9 +23,8 @@ module pbuf_apb (
   input  logic        reg_error
 );
 
-  // SYNCHRONIZERS
+  // SYNCHRONIZER
   logic ack_seen;
-  logic core_running;
 
   // Starts at 1 so that no request is raised after an APB reset until the
   // acknowledge of a request cut short by that reset has been seen low.
@@ -40,18 +38,6 @@ module pbuf_apb (
     .q     (ack_seen)
   );
 
-  // Starts at 1 so that an access right after an APB reset waits for the
-  // true core state instead of failing.
-  pbuf_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
-    .clk   (apb_pclk),
-    .rst_n (apb_rst_n),
-    .d     (core_rst_n),
-    .q     (core_running)
-  );
-
   // TRANSFER CONTROL
   logic        ready_q;
   logic        error_q;
@@ -59,9 +45,10 @@ module pbuf_apb (
   logic        waiting;
   logic        launch;
 
-  // a transfer in its setup or access phase that has no answer yet
+  // A transfer in its setup or access phase that has no answer yet. Every request runs the whole
+  // handshake, also while the core is in reset, since the core's side answers it then with an error.
   assign waiting = apb_psel & ~ready_q;
-  assign launch  = waiting & ~reg_req & core_running & ~ack_seen;
+  assign launch  = waiting & ~reg_req & ~ack_seen;
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
@@ -80,18 +67,9 @@ module pbuf_apb (
           ready_q <= 1'b1;
           error_q <= reg_error;
           rdata_q <= reg_write ? '0 : reg_rdata;
-        end else if (!core_running) begin
-          reg_req <= 1'b0;
-          ready_q <= 1'b1;
-          error_q <= 1'b1;
         end
-      end else if (waiting) begin
-        if (!core_running) begin
-          ready_q <= 1'b1;
-          error_q <= 1'b1;
-        end else if (!ack_seen) begin
-          reg_req <= 1'b1;
-        end
+      end else if (launch) begin
+        reg_req <= 1'b1;
       end
     end
   end

@@ -4,6 +4,7 @@ module pbuf_regs
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    handshake_rst_n,
   input  logic                    scan_en,
 
   // REQUEST FROM THE APB DOMAIN
@@ -32,6 +33,8 @@ module pbuf_regs
   localparam int          COUNTERS   = 6;
 
   // HANDSHAKE
+  // The handshake runs on through a core reset, so a request is answered exactly once. A request
+  // answered while the core is in reset has no effect and ends with an error.
   logic request_seen;
   logic access;
 
@@ -40,7 +43,7 @@ module pbuf_regs
     .RESET_VALUE (1'b0)
   ) u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (reg_req),
     .q     (request_seen)
   );
@@ -49,7 +52,7 @@ module pbuf_regs
   assign access = request_seen & ~reg_ack;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!handshake_rst_n) begin
       reg_ack <= 1'b0;
     end else begin
       reg_ack <= request_seen;
@@ -205,8 +208,8 @@ module pbuf_regs
   // begins, and they load only together with a rising reg_ack.
   always_ff @(posedge clk) begin
     if (access) begin
-      reg_rdata <= read_value;
-      reg_error <= reg_write ? ~writable : ~mapped;
+      reg_rdata <= rst_n ? read_value : '0;
+      reg_error <= ~rst_n | (reg_write ? ~writable : ~mapped);
     end
   end
 

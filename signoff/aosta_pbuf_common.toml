@@ -314,9 +314,10 @@ reason = "the APB reset enters its domain through a two-flop reset synchronizer 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.held"]
+from = ["apb_presetn"]
+to = ["u_handshake_reset.meta"]
 modes = ["func"]
-reason = "the synchronized core reset reaches the APB bridge through a two-flop synchronizer of its own"
+reason = "the core's side of the register handshake follows the APB reset through a two-flop reset synchronizer of its own in the core domain"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -148,17 +148,22 @@ module aosta_pbuf_tb;
   int     errors;
   string  first_error;
   longint first_error_cycle;
+  string  trial;                    // case under way, named in every error
+  bit     keep_going;               // +keep_going: run to the end and print every error
 
   function automatic void fail(string why);
+    if (trial != "") begin
+      why = {why, " [", trial, "]"};
+    end
     errors++;
     if (errors == 1) begin
       first_error = why;
       first_error_cycle = cycle;
     end
-    if (errors <= MAX_ERRORS) begin
+    if (errors <= MAX_ERRORS || keep_going) begin
       $display("ERROR cycle %0d: %s", cycle, why);
     end
-    if (errors == MAX_ERRORS) begin
+    if (errors == MAX_ERRORS && !keep_going) begin
       end_run();
     end
   endfunction
@@ -285,7 +290,7 @@ module aosta_pbuf_tb;
   // WATCHDOG
   // A run ends soon after its first error, and a run that takes about twice its usual length is stuck.
   always @(posedge clk) begin
-    if (errors > 0 && cycle > first_error_cycle + ERROR_GRACE) begin
+    if (errors > 0 && !keep_going && cycle > first_error_cycle + ERROR_GRACE) begin
       end_run();
     end
     if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
@@ -302,6 +307,7 @@ module aosta_pbuf_tb;
       "workload":    return 12000;
       "stalls":      return 12000;
       "egress_stall": return 16000;
+      "core_reset":  return 400000;
       "apb_reset":   return 6000;
       "same_queue":  return 10000;
       "hot_queue":   return 9000;
@@ -316,6 +322,9 @@ module aosta_pbuf_tb;
   longint reset_start_cycle;        // edge S of the last core reset
   longint reset_edge_accepts [2];  // cells taken at edges S and S+1
   longint reset_edge_deliveries [2];
+  realtime last_clk_rise;
+  realtime reset_edge_time;         // edge S of the last core reset
+  realtime release_edge_time;       // first edge after it that samples rst_n high
 
   function automatic void discard_on_reset();
     ref_model.clear();
@@ -329,9 +338,14 @@ module aosta_pbuf_tb;
   // EDGE WORK
   always @(posedge clk) begin
     cycle++;
+    last_clk_rise = $realtime;
+    if (rst_n === 1'b1 && reset_edges > 0) begin
+      release_edge_time = $realtime;
+    end
     reset_edges = rst_n === 1'b1 ? 0 : reset_edges + 1;
     if (reset_edges == 1) begin
       reset_start_cycle = cycle;
+      reset_edge_time = $realtime;
     end
 
     // outputs known after reset
@@ -1986,14 +2000,347 @@ module aosta_pbuf_tb;
     rank_check_on = 1'b0;
   endtask
 
-  // Core reset alone in mid-traffic, three times, with the APB side running.
-  task automatic test_core_reset();
-    logic [31:0] value;
+  // APB TRANSFERS ACROSS A CORE RESET
+  // The core side takes each transfer at one clk edge, which the bench cannot see, so every transfer is judged
+  // over the edges where that can be. The request leaves the bridge at the setup edge at the earliest and passes
+  // two clk flip-flops before an edge can act on it, so the take comes more than two clk cycles after the setup
+  // edge. The answer passes two apb_pclk flip-flops and then the pready register, so the take comes more than
+  // three apb_pclk cycles before the edge that ends the transfer. Both bounds are taken inclusive.
+  typedef struct {
+    realtime     start;             // setup edge
+    realtime     finish;            // edge that ended the transfer
+    int          waits;             // wait states
+    bit          timed_out;
     logic        error;
-    logic [31:0] scratch_expected;
-    longint      first_accept [2];
-    longint      release_cycle;
-    realtime     phase;
+    logic [31:0] data;
+  } apb_outcome_t;
+
+  typedef logic [31:0] word_queue_t [$];
+
+  localparam int WAITS_MIN      = 3;
+  localparam int IDLE_WAITS_MAX = 4;         // from an idle bridge
+  localparam int WAITS_MAX      = 6;         // right after the previous transfer
+  localparam int STILL_IN_RESET = 1 << 30;   // release edge while rst_n is low
+
+  // The setup phase begins at the next apb_pclk edge, or at once for a caller already between edges.
+  task automatic timed_transfer(bit write, logic [11:0] addr, logic [31:0] wdata, bit immediate,
+                                output apb_outcome_t outcome);
+    realtime setup;
+    fork
+      apb.transfer(write, addr, wdata, immediate);
+      begin
+        if (!immediate) begin
+          @(negedge apb_pclk);
+        end
+        @(posedge apb_pclk);
+        setup = $realtime;
+      end
+    join
+    outcome.start = setup;
+    outcome.finish = $realtime - apb_half_period;
+    outcome.waits = apb.wait_cycles - 1;
+    outcome.timed_out = apb.timed_out;
+    outcome.error = apb.last_error;
+    outcome.data = apb.last_rdata;
+  endtask
+
+  // clk edges counted from edge S of the last core reset
+  function automatic int edge_from(realtime t);
+    return int'($ceil((t - reset_edge_time) / (2.0 * half_period) - 0.001));
+  endfunction
+
+  function automatic int edge_until(realtime t);
+    return int'($floor((t - reset_edge_time) / (2.0 * half_period) + 0.001));
+  endfunction
+
+  function automatic int first_take(apb_outcome_t outcome);
+    return edge_from(outcome.start + 4.0 * half_period);
+  endfunction
+
+  function automatic int last_take(apb_outcome_t outcome);
+    return edge_until(outcome.finish - 3.0 * APB_PERIOD_NS * 1.0ns);
+  endfunction
+
+  function automatic int release_edge();
+    if (release_edge_time <= reset_edge_time) begin
+      return STILL_IN_RESET;
+    end
+    return edge_until(release_edge_time);
+  endfunction
+
+  // A take at edge S+k, with R the first edge that samples rst_n high, is normal up to S+1 and an error from
+  // S+2 to R. The core leaves reset at R+1, or at R+2 when rst_n rose close to an edge, so either outcome fits
+  // there, and a take after R+2 is normal.
+  function automatic bit outcome_fits(int k, bit error, int release_index);
+    if (k <= 1) begin
+      return !error;
+    end
+    if (k <= release_index) begin
+      return error;
+    end
+    if (k <= release_index + 2) begin
+      return 1'b1;
+    end
+    return !error;
+  endfunction
+
+  function automatic void add_value(ref word_queue_t values, input logic [31:0] value);
+    foreach (values[i]) begin
+      if (values[i] === value) begin
+        return;
+      end
+    end
+    values.push_back(value);
+  endfunction
+
+  // A read of SCRATCH taken up to S+1 finds the value from before the reset, or that of a write taken before it.
+  // A read taken after the reset finds 0, or the value of a write that ended normally and was taken after the
+  // core left reset. A write that ended with pslverr has no effect, and one that ended normally is judged at every
+  // edge where a normal end fits, or over its whole transfer where none does.
+  function automatic word_queue_t scratch_values(apb_outcome_t read, logic [31:0] previous, bit has_write,
+                                                 apb_outcome_t write, logic [31:0] written);
+    word_queue_t values;
+    int          release_index;
+    int          earliest;
+    int          latest;
+    bit          acted;
+    bit          anywhere;
+    release_index = release_edge();
+    acted = has_write && !write.timed_out && write.error === 1'b0;
+    earliest = first_take(write);
+    latest = last_take(write);
+    anywhere = 1'b0;
+    if (acted) begin
+      bit fits;
+      fits = 1'b0;
+      for (int j = earliest; j <= latest; j++) begin
+        fits |= outcome_fits(j, 1'b0, release_index);
+      end
+      if (!fits) begin
+        anywhere = 1'b1;
+        earliest = edge_from(write.start);
+        latest = edge_until(write.finish);
+      end
+    end
+    for (int k = first_take(read); k <= last_take(read); k++) begin
+      if (!outcome_fits(k, 1'b0, release_index)) begin
+        continue;
+      end
+      if (!acted) begin
+        add_value(values, k <= 1 ? previous : 32'h0);
+        continue;
+      end
+      for (int j = earliest; j <= latest && j < k; j++) begin
+        if (anywhere || outcome_fits(j, 1'b0, release_index)) begin
+          if (k <= 1) begin
+            add_value(values, written);
+          end else begin
+            add_value(values, j > release_index ? written : 32'h0);
+          end
+        end
+      end
+    end
+    // a write that never ended may have acted or not, and has failed already
+    if (has_write && write.timed_out) begin
+      add_value(values, written);
+    end
+    return values;
+  endfunction
+
+  function automatic string edge_name(int k);
+    if (k < 0) begin
+      return $sformatf("S-%0d", -k);
+    end
+    return $sformatf("S+%0d", k);
+  endfunction
+
+  function automatic string take_range(apb_outcome_t outcome);
+    string release_name;
+    release_name = "no edge yet";
+    if (release_edge() != STILL_IN_RESET) begin
+      release_name = edge_name(release_edge());
+    end
+    return $sformatf("taken at an edge from %s to %s, with rst_n sampled high again at %s",
+                     edge_name(first_take(outcome)), edge_name(last_take(outcome)), release_name);
+  endfunction
+
+  function automatic void judge(string what, apb_outcome_t outcome, int waits_most, word_queue_t allowed);
+    bit    error_fits;
+    bit    normal_fits;
+    bit    found;
+    int    release_index;
+    string expected;
+    release_index = release_edge();
+    error_fits = 1'b0;
+    normal_fits = 1'b0;
+    for (int k = first_take(outcome); k <= last_take(outcome); k++) begin
+      error_fits |= outcome_fits(k, 1'b1, release_index);
+      normal_fits |= outcome_fits(k, 1'b0, release_index);
+    end
+    found = 1'b0;
+    expected = "";
+    foreach (allowed[i]) begin
+      found |= outcome.data === allowed[i];
+      if (i > 0) begin
+        expected = {expected, " or "};
+      end
+      expected = {expected, $sformatf("0x%08h", allowed[i])};
+    end
+    if (allowed.size() == 0) begin
+      expected = "no normal end";
+    end
+
+    if (outcome.timed_out) begin
+      fail($sformatf("%s did not end within %0d access cycles", what, apb.TIMEOUT_CYCLES));
+    end else if (outcome.waits < WAITS_MIN || outcome.waits > waits_most) begin
+      fail($sformatf("%s ended after %0d wait states, expected %0d to %0d", what, outcome.waits, WAITS_MIN,
+                     waits_most));
+    end else if (outcome.error === 1'b1) begin
+      if (outcome.data !== 32'h0) begin
+        fail($sformatf("%s ended with pslverr and data 0x%08h", what, outcome.data));
+      end else if (!error_fits) begin
+        fail($sformatf("%s ended with pslverr, yet was %s", what, take_range(outcome)));
+      end
+    end else if (outcome.error !== 1'b0) begin
+      fail($sformatf("%s ended with pslverr %b", what, outcome.error));
+    end else if (!normal_fits) begin
+      fail($sformatf("%s ended without pslverr, yet was %s", what, take_range(outcome)));
+    end else if (!found) begin
+      fail($sformatf("%s gave data 0x%08h, expected %s", what, outcome.data, expected));
+    end
+  endfunction
+
+  // A read of SCRATCH that shows a write's value where none fits names the write that acted wrongly.
+  function automatic void judge_scratch(string what, apb_outcome_t read, logic [31:0] previous, bit has_write,
+                                        apb_outcome_t write, logic [31:0] written);
+    word_queue_t allowed;
+    bit          fits;
+    allowed = scratch_values(read, previous, has_write, write, written);
+    fits = 1'b0;
+    foreach (allowed[i]) begin
+      fits |= allowed[i] === written;
+    end
+    if (has_write && !write.timed_out && read.error === 1'b0 && read.data === written && !fits) begin
+      if (write.error === 1'b1) begin
+        fail($sformatf("%s gave 0x%08h: a write of SCRATCH that ended with pslverr kept its effect", what,
+                       read.data));
+      end else begin
+        fail($sformatf("%s gave 0x%08h: a write of SCRATCH %s acted after the reset", what, read.data,
+                       take_range(write)));
+      end
+    end else begin
+      judge(what, read, WAITS_MAX, allowed);
+    end
+  endfunction
+
+  // A short core reset falls in a chosen clk cycle of a transfer's handshake with the core, and the next two
+  // transfers follow back to back.
+  localparam int SWEEP_LENGTHS [5] = '{4, 5, 8, 16, 30};
+  localparam int SWEEP_LAST_OFFSET = 44;
+
+  // rst_n falls offset whole clk cycles after the next apb_pclk edge, at the given fraction of a clk cycle,
+  // and stays low for length clk cycles.
+  task automatic pulse_core_reset(int length, int offset, real phase, output realtime fall, output realtime rise);
+    realtime period;
+    realtime earliest;
+    @(posedge apb_pclk);
+    period = 2.0 * half_period;
+    earliest = $realtime + offset * period;
+    fall = last_clk_rise + ($ceil((earliest - last_clk_rise) / period - phase) + phase) * period;
+    #(fall - $realtime);
+    rst_n = 1'b0;
+    #(length * period);
+    rst_n = 1'b1;
+    rise = $realtime;
+  endtask
+
+  function automatic string outcome_text(apb_outcome_t outcome, realtime fall);
+    if (outcome.timed_out) begin
+      return "no end";
+    end
+    return $sformatf("pslverr %b data 0x%08h with its access phase %0.1f to %0.1f ns from the fall", outcome.error,
+                     outcome.data, (outcome.start - fall) / 1.0ns, (outcome.finish - fall) / 1.0ns);
+  endfunction
+
+  int sweep_in_flight;              // transfers still open at the fall
+  int sweep_failed;                 // transfers in flight that ended in reset
+  int sweep_followers_failed;       // transfers after them that ended in reset
+  int sweep_kept;                   // writes in flight whose value SCRATCH held after the reset
+  int sweep_failed_total;
+
+  task automatic reset_in_transfer(bit write, int length, int offset, real phase);
+    apb_outcome_t outcome [3];
+    apb_outcome_t late [2];
+    logic [31:0]  previous;
+    logic [31:0]  written;
+    realtime      fall;
+    realtime      rise;
+    string        kind;
+
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
+    trial = $sformatf("%s of SCRATCH, %0d-cycle core reset falling %0d + %0.2f clk cycles into the access phase",
+                      kind, length, offset, phase);
+    previous = {8'hA5, 8'(length), 8'(offset), 8'(int'(phase * 100.0))};
+    written = {8'h3C, 8'(length), 8'(offset), 8'(int'(phase * 100.0))};
+    reg_write(REG_SCRATCH, previous);
+
+    // from an idle bridge
+    apb_cycles(4);
+    fork
+      begin
+        timed_transfer(write, REG_SCRATCH, written, 1'b1, outcome[0]);
+        timed_transfer(1'b0, REG_ID, 32'h0, 1'b1, outcome[1]);
+        timed_transfer(1'b0, REG_SCRATCH, 32'h0, 1'b1, outcome[2]);
+      end
+      pulse_core_reset(length, offset, phase, fall, rise);
+    join
+
+    trial = $sformatf("%s; seen: %s, then ID %s, then SCRATCH %s; rst_n low from %0.3f to %0.3f ns", trial,
+                      outcome_text(outcome[0], fall), outcome_text(outcome[1], fall), outcome_text(outcome[2], fall),
+                      fall / 1.0ns, rise / 1.0ns);
+
+    if (write) begin
+      judge("core_reset: write of SCRATCH in flight", outcome[0], IDLE_WAITS_MAX, '{32'h0});
+    end else begin
+      judge("core_reset: read of SCRATCH in flight", outcome[0], IDLE_WAITS_MAX,
+            scratch_values(outcome[0], previous, 1'b0, outcome[0], 32'h0));
+    end
+    judge("core_reset: read of ID right after", outcome[1], WAITS_MAX, '{ID_VALUE});
+    judge_scratch("core_reset: read of SCRATCH after that", outcome[2], previous, write, outcome[0], written);
+
+    sweep_in_flight += outcome[0].finish >= fall ? 1 : 0;
+    sweep_failed += !outcome[0].timed_out && outcome[0].error === 1'b1 ? 1 : 0;
+    sweep_followers_failed += (outcome[1].error === 1'b1 || outcome[2].error === 1'b1) ? 1 : 0;
+    sweep_kept += write && outcome[0].error === 1'b0 && outcome[2].error === 1'b0 && outcome[2].data === written
+                  ? 1 : 0;
+
+    // later transfers are normal
+    while ($realtime <= rise + 4.0 * APB_PERIOD_NS * 1.0ns) begin
+      @(negedge apb_pclk);
+    end
+    if (outcome[1].error !== 1'b0 || outcome[2].error !== 1'b0) begin
+      timed_transfer(1'b0, REG_ID, 32'h0, 1'b1, late[0]);
+      timed_transfer(1'b0, REG_SCRATCH, 32'h0, 1'b1, late[1]);
+      judge("core_reset: later read of ID", late[0], WAITS_MAX, '{ID_VALUE});
+      judge_scratch("core_reset: later read of SCRATCH", late[1], previous, write, outcome[0], written);
+    end
+  endtask
+
+  // Core reset alone in mid-traffic, three times, with the APB side running. Then short core resets over
+  // the whole handshake of a read and of a write, with cells moving.
+  task automatic test_core_reset();
+    apb_outcome_t flight;
+    apb_outcome_t during;
+    apb_outcome_t after_release;
+    apb_outcome_t read_back;
+    logic [31:0]  written;
+    longint       first_accept [2];
+    longint       release_cycle;
+    realtime      phase;
+    real          sweep_phases [4] = '{0.02, 0.3, 0.7, 0.98};
 
     eop_permille = 200;
     generate_on(0, 800, PICK_ANY, 0);
@@ -2021,31 +2368,30 @@ module aosta_pbuf_tb;
 
       // a register read in flight when the reset begins
       fork
-        apb.transfer(1'b0, REG_SCRATCH, 32'h0);
-      join_none
-      apb_cycles(3 + round % 2);
-      @(posedge clk);
-      case (round)
-        0:       #(2.0 * half_period - 0.010ns);
-        1:       #(0.001ns);
-        default: #(0.6 * half_period);
-      endcase
-      rst_n = 1'b0;
-      wait (apb.busy == 1'b0);
-      if (apb.timed_out) begin
-        fail("core_reset: APB read in flight at the reset never ended");
-      end else if (!((apb.last_error === 1'b1 && apb.last_rdata === 32'h0)
-                     || (apb.last_error === 1'b0 && apb.last_rdata === 32'h1234_5678))) begin
-        fail($sformatf("core_reset: read in flight at the reset ended with pslverr %b data 0x%08h", apb.last_error,
-                       apb.last_rdata));
-      end
+        timed_transfer(1'b0, REG_SCRATCH, 32'h0, 1'b0, flight);
+        begin
+          apb_cycles(3 + round % 2);
+          @(posedge clk);
+          case (round)
+            0:       #(2.0 * half_period - 0.010ns);
+            1:       #(0.001ns);
+            default: #(0.6 * half_period);
+          endcase
+          rst_n = 1'b0;
+        end
+      join
+      judge("core_reset: read of SCRATCH in flight at the reset", flight, IDLE_WAITS_MAX,
+            scratch_values(flight, 32'h1234_5678, 1'b0, flight, 32'h0));
 
-      // a register access while the core is in reset ends at once with an error
+      // a register access while the core is in reset takes its usual wait states and ends with an error
       apb_cycles(4);
-      reg_access(1'b0, REG_ID, 32'h0, value, error);
-      if (error !== 1'b1 || value !== 32'h0 || apb.wait_cycles != 1) begin
-        fail($sformatf("core_reset: read during reset gave pslverr %b data 0x%08h after %0d cycles", error, value,
-                       apb.wait_cycles));
+      timed_transfer(1'b0, REG_ID, 32'h0, 1'b1, during);
+      if (during.timed_out) begin
+        fail("core_reset: read during reset never ended");
+      end else if (during.error !== 1'b1 || during.data !== 32'h0 || during.waits < WAITS_MIN
+                   || during.waits > IDLE_WAITS_MAX) begin
+        fail($sformatf("core_reset: read during reset gave pslverr %b data 0x%08h after %0d wait states, expected an error with 0 after %0d to %0d",
+                       during.error, during.data, during.waits, WAITS_MIN, IDLE_WAITS_MAX));
       end
       cycles(20);
       if (round == 2) begin
@@ -2066,10 +2412,9 @@ module aosta_pbuf_tb;
       rst_n = 1'b1;
       release_cycle = cycle;
       first_accept = '{-1, -1};
+      written = 32'hCAFE_0000 | round;
       fork
-        apb.transfer(1'b1, REG_SCRATCH, 32'hCAFE_0000 | round, 1'b1);
-      join_none
-      fork
+        timed_transfer(1'b1, REG_SCRATCH, written, 1'b1, after_release);
         check_ready_edge($sformatf("core_reset round %0d", round));
         begin
           for (int waited = 0; waited < 30 && (first_accept[0] < 0 || first_accept[1] < 0); waited++) begin
@@ -2092,12 +2437,10 @@ module aosta_pbuf_tb;
                          p, first_accept[p] - release_cycle, READY_EDGE + 1));
         end
       end
-      wait (apb.busy == 1'b0);
-      scratch_expected = apb.last_error ? 32'h0 : (32'hCAFE_0000 | round);
-      if (apb.timed_out) begin
-        fail("core_reset: APB write in the first cycle after reset never ended");
-      end
-      reg_expect(REG_SCRATCH, scratch_expected, "core_reset: SCRATCH after a write in the first cycle");
+      judge("core_reset: write of SCRATCH in the first cycle after reset", after_release, WAITS_MAX, '{32'h0});
+      timed_transfer(1'b0, REG_SCRATCH, 32'h0, 1'b0, read_back);
+      judge_scratch("core_reset: SCRATCH after a write in the first cycle", read_back, 32'h1234_5678, 1'b1,
+                    after_release, written);
       reg_expect(REG_CTRL, CTRL_RESET, "core_reset: CTRL after core reset");
       cycles(20);
       gen_permille = '{800, 800};
@@ -2135,6 +2478,50 @@ module aosta_pbuf_tb;
     end
 
     drain(3000, "core_reset");
+    check_counters("core_reset");
+    check_empty("core_reset");
+
+    // RESETS DURING APB TRANSFERS
+    eop_permille = 200;
+    generate_on(0, 300, PICK_ANY, 0);
+    generate_on(1, 300, PICK_ANY, 0);
+    ready_permille = '{800, 800};
+    all_ready(READY_RANDOM);
+    reg_expect(REG_ID, ID_VALUE, "core_reset: ID before the resets during transfers");
+
+    sweep_failed_total = 0;
+    foreach (SWEEP_LENGTHS[l]) begin
+      sweep_in_flight = 0;
+      sweep_failed = 0;
+      sweep_followers_failed = 0;
+      sweep_kept = 0;
+      for (int offset = 0; offset <= SWEEP_LAST_OFFSET; offset++) begin
+        reset_in_transfer(1'b0, SWEEP_LENGTHS[l], offset, 0.5);
+        reset_in_transfer(1'b1, SWEEP_LENGTHS[l], offset, 0.5);
+      end
+
+      // the fall near either clk edge and off the middle
+      foreach (sweep_phases[p]) begin
+        for (int offset = p; offset <= SWEEP_LAST_OFFSET; offset += 6) begin
+          reset_in_transfer(offset % 2 == 1, SWEEP_LENGTHS[l], offset, sweep_phases[p]);
+        end
+      end
+      trial = "";
+      $display("core_reset: %0d-cycle resets, %0d transfers open at the fall, %0d ended in reset", SWEEP_LENGTHS[l],
+               sweep_in_flight, sweep_failed);
+      $display("core_reset: %0d-cycle resets, %0d cases with a later transfer ended in reset, %0d writes kept",
+               SWEEP_LENGTHS[l], sweep_followers_failed, sweep_kept);
+      if (sweep_in_flight == 0) begin
+        fail($sformatf("core_reset: no reset of %0d clk cycles fell while a transfer was open", SWEEP_LENGTHS[l]));
+      end
+      sweep_failed_total += sweep_failed;
+    end
+    if (sweep_failed_total == 0) begin
+      fail("core_reset: no transfer open at a reset's fall ended with pslverr");
+    end
+
+    reg_expect(REG_ID, ID_VALUE, "core_reset: ID at the end");
+    drain(1000, "core_reset");
     check_counters("core_reset");
     check_empty("core_reset");
   endtask
@@ -2461,6 +2848,7 @@ module aosta_pbuf_tb;
     errors = 0;
     first_error = "";
     first_error_cycle = 0;
+    trial = "";
     armed = 1'b0;
     apb_armed = 1'b0;
     rst_n = 1'b1;
@@ -2519,6 +2907,8 @@ module aosta_pbuf_tb;
     longest_gap = '{0, 0};
     reset_edges = 0;
     reset_start_cycle = 0;
+    reset_edge_time = 0.0;
+    release_edge_time = 0.0;
     reset_edge_accepts = '{0, 0};
     reset_edge_deliveries = '{0, 0};
     apb_reset_edges = 0;
@@ -2540,6 +2930,7 @@ module aosta_pbuf_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    keep_going = $test$plusargs("keep_going");
     random_state[0] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
     random_state[1] = 64'hC2B2_AE3D_27D4_EB4F ^ (64'(seed) << 29) ^ 64'(seed * 7 + 1);
     watchdog_cycles = watchdog_for(test_name);
