@@ -102,7 +102,7 @@ set place_seed         1
 set setup_margin       0.0          ;# ps
 
 # CLOCK TREE
-set stages_with_tree     {cts route final close eco}
+set stages_with_tree     {cts route final close eco_route eco}
 set macro_clock_pins     {clk wclk rclk}
 set cts_root_buffer      BUFx12_ASAP7_75t_R
 set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}

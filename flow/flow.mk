@@ -20,7 +20,7 @@ place: $(FLOW_PLACED)
 # STAGES
 # Every stage reads the settings and the functional SDC, its own script and the database of the
 # stage before it. The final and close stages also read the shift-mode SDC.
-FLOW_STAGES := floorplan pins pdn scan_swap place_global scan_stitch place cts route final close eco
+FLOW_STAGES := floorplan pins pdn scan_swap place_global scan_stitch place cts route final close eco_route eco
 $(FLOW_STAGES:%=$(FLOW_BUILD)/%.odb): $(call stamp,$(FLOW_SETTINGS) $(FLOW_SDC))
 
 $(FLOW_BUILD)/floorplan.odb:    $(call stamp,flow/floorplan.tcl $(NETLIST))
@@ -34,7 +34,8 @@ $(FLOW_BUILD)/cts.odb:          $(call stamp,flow/cts.tcl $(FLOW_BUILD)/place.od
 $(FLOW_BUILD)/route.odb:        $(call stamp,flow/route.tcl $(FLOW_BUILD)/cts.odb)
 $(FLOW_BUILD)/final.odb:        $(call stamp,flow/final.tcl $(SHIFT_SDC) $(FLOW_BUILD)/route.odb)
 $(FLOW_BUILD)/close.odb:        $(call stamp,flow/close.tcl $(SHIFT_SDC) $(FLOW_BUILD)/final.odb)
-$(FLOW_BUILD)/eco.odb:          $(call stamp,flow/eco.tcl $(SHIFT_SDC) $(FLOW_BUILD)/close.odb) $(KIT_STAMP)
+$(FLOW_BUILD)/eco_route.odb:    $(call stamp,flow/eco_route.tcl $(SHIFT_SDC) $(FLOW_BUILD)/close.odb) $(KIT_STAMP)
+$(FLOW_BUILD)/eco.odb:          $(call stamp,flow/eco.tcl $(SHIFT_SDC) $(FLOW_BUILD)/eco_route.odb) $(KIT_STAMP)
 
 $(FLOW_BUILD)/%.odb:
 	$(if $(PNR_CMD),,$(error PNR_CMD is not set: include tools/tools.mk first))
@@ -136,9 +137,9 @@ $(CLOCK_REPORTS) &: \
 	  cat $(FLOW_BUILD)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt; \
 	done
 # The ECO under the updated kit, on the signed-off frozen layout.
-eco: $(FLOW_BUILD)/eco.def $(FLOW_BUILD)/eco.gds $(FLOW_BUILD)/reports/eco_timing.rpt \
-     $(FLOW_BUILD)/reports/eco_shift_timing.rpt
-	@cat $(FLOW_BUILD)/reports/eco.rpt
+eco: $(FLOW_BUILD)/eco.def $(FLOW_BUILD)/eco.gds $(FLOW_BUILD)/reports/eco_route_timing.rpt \
+     $(FLOW_BUILD)/reports/eco_timing.rpt $(FLOW_BUILD)/reports/eco_shift_timing.rpt
+	@cat $(FLOW_BUILD)/reports/eco_route.rpt $(FLOW_BUILD)/reports/eco.rpt
 
 path-classes: $(FLOW_BUILD)/reports/close_path_classes.rpt $(FLOW_BUILD)/reports/close_hold_buffers.rpt
 path-classes-eco: $(FLOW_BUILD)/reports/close_updated_kit_path_classes.rpt $(FLOW_BUILD)/reports/eco_path_classes.rpt \

@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # Hold buffers of a stage by the path they pad: each chain of hold buffers is followed
 # back to its driver and forward to its loads.
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "close"}]
-if {$stage eq "eco"} {
-  set platform_dir $eco_platform_dir
+if {[is_eco_stage $stage]} {
+  use_updated_kit
 }
 read_libraries slow
 read_db $build_dir/$stage.odb
@@ -12,6 +12,12 @@ set block [ord::get_db_block]
 
 proc is_hold_buffer {inst} {
   return [string match hold* [$inst getName]]
+}
+
+# Buffers and inverters pass a chain on to the pins that it pads in the end.
+proc passes_through {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[is_hold_buffer $inst] || [string match BUF* $name] || [string match INV* $name] || [string match HB* $name]}]
 }
 
 proc input_net {inst} {
@@ -32,7 +38,7 @@ proc output_net {inst} {
   return NULL
 }
 
-# driver of the chain: a port name or an instance pin
+# driver of the chain, past buffers and inverters: a port name or an instance pin
 proc chain_driver {inst} {
   while {1} {
     set net [input_net $inst]
@@ -51,14 +57,14 @@ proc chain_driver {inst} {
     if {$driver eq ""} {
       return "none"
     }
-    if {![is_hold_buffer [$driver getInst]]} {
+    if {![passes_through [$driver getInst]]} {
       return "pin [[$driver getInst] getName]/[[$driver getMTerm] getName] [[[$driver getInst] getMaster] getName]"
     }
     set inst [$driver getInst]
   }
 }
 
-# loads of the chain beyond its hold buffers
+# loads of the chain beyond its hold buffers, buffers and inverters
 proc chain_loads {inst} {
   set loads {}
   set pending [list $inst]
@@ -77,7 +83,7 @@ proc chain_loads {inst} {
         continue
       }
       set load [$iterm getInst]
-      if {[is_hold_buffer $load]} {
+      if {[passes_through $load]} {
         lappend pending $load
       } else {
         lappend loads "pin [$load getName]/[[$iterm getMTerm] getName] [[$load getMaster] getName]"

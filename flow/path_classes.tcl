@@ -4,9 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 # The frozen layout can also be timed under the updated kit (REPORT_KIT=updated).
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "close"}]
 set name $stage
-if {$stage eq "eco" || ([info exists ::env(REPORT_KIT)] && $::env(REPORT_KIT) eq "updated")} {
-  set platform_dir $eco_platform_dir
-  if {$stage ne "eco"} {
+if {[is_eco_stage $stage] || ([info exists ::env(REPORT_KIT)] && $::env(REPORT_KIT) eq "updated")} {
+  use_updated_kit
+  if {![is_eco_stage $stage]} {
     set name ${stage}_updated_kit
   }
 }

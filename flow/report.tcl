@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "place"}]
-set routed [expr {$stage in {route final close eco}}]
-if {$stage eq "eco"} {
-  set platform_dir $eco_platform_dir
+set routed [expr {$stage in {route final close eco_route eco}}]
+if {[is_eco_stage $stage]} {
+  use_updated_kit
 }
 set corners [expr {$stage in $stages_with_tree ? {slow fast} : {slow}}]
 load_stage $stage $corners

@@ -65,6 +65,34 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
+# UPDATED KIT
+# The ECO's stages and their reports read the platform copy that the kit update writes,
+# and its list of banned cells (one name a line).
+proc is_eco_stage {stage} {
+  return [string match eco* $stage]
+}
+
+proc use_updated_kit {} {
+  global platform_dir eco_platform_dir
+  set platform_dir $eco_platform_dir
+}
+
+proc read_banned_cells {} {
+  global eco_banned_file
+  set patterns {}
+  set handle [open $eco_banned_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend patterns [string trim $line]
+    }
+  }
+  close $handle
+  if {[llength $patterns] == 0} {
+    error "no banned cells in $eco_banned_file"
+  }
+  return $patterns
+}
+
 # STAGES
 # Behind the clock tree the port delays count from the mean clock arrival at the
 # registers, which the SDC's budget procedure finds only once this flag is set.
@@ -209,14 +237,17 @@ proc route_until_clean {report_file} {
   error "detailed route left $markers markers after three calls"
 }
 
-# A port that switches may meet a buffer, an inverter or a register's data pin, never
-# other logic; sign-off counts a register's reset pin and a register that drives an
-# output as logic (r14). Clocks are left to the tree, and outputs driven by a tie cell
-# never switch.
+# A port that switches may meet a buffer or a register's data pin, and an output may come
+# from an inverter, never other logic. Sign-off counts a register's reset pin, a register
+# that drives an output (r14) and an inverter behind an input (r20) as logic. Clocks are
+# left to the tree, and outputs driven by a tie cell never switch.
 proc shields_port {iterm} {
   set master [[$iterm getInst] getMaster]
   set name [$master getName]
-  if {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name] || [$master isBlock]} {
+  if {[string match BUF* $name] || [string match HB* $name] || [$master isBlock]} {
+    return 1
+  }
+  if {[string match INV* $name] && [$iterm isOutputSignal]} {
     return 1
   }
   return [expr {[$iterm isInputSignal] && [$master findMTerm CLK] ne "NULL" && [[$iterm getMTerm] getName] in {D SI}}]

@@ -4,9 +4,12 @@ set stage  [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "fina
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 
 # One corner a session, as sign-off times it: with several loaded, arrivals mix corners.
+if {[is_eco_stage $stage]} {
+  use_updated_kit
+}
 load_stage $stage $corner
 set_routing_layers -signal $route_min-$route_max -clock $clock_min-$route_max
-if {$stage in {route final close eco}} {
+if {$stage in {route final close eco_route eco}} {
   extract_wires clock_${stage}_${corner}
 } else {
   estimate_parasitics -placement
