@@ -109,7 +109,9 @@ set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set macro_clock_buffer   BUFx8_ASAP7_75t_R
 set cts_cluster_size     24
 set cts_cluster_diameter 40         ;# um
-set macro_clock_lead     25.0       ;# ps, macro clock pin ahead of its input registers
+# ps, macro clock pin ahead of its input registers. The slices' inputs need the 50 ps hold
+# time of their view and have over 350 ps of setup to spare, so their clocks lead further.
+set macro_clock_lead     [dict create fakeram7_256x256 60.0 fakeregfile_128x64 25.0]
 set macro_clock_buffer_delay 30.0   ;# ps, the macro clock buffer at SS
 set macro_clock_reach    60.0       ;# um, from the macro clock pin to its tap
 set hold_margin          5.0        ;# ps, on top of the 8 ps hold uncertainty

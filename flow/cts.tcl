@@ -149,7 +149,8 @@ set macro_taps {}
 foreach {inst iterms} $macro_clocks {
   lassign [[lindex $iterms 0] getAvgXY] found x y
   set feeders [feeder_arrival $inst]
-  set target [expr {$feeders eq "" ? 0.0 : $feeders - $macro_clock_lead - $macro_clock_buffer_delay}]
+  set lead [dict get $macro_clock_lead [[$inst getMaster] getName]]
+  set target [expr {$feeders eq "" ? 0.0 : $feeders - $lead - $macro_clock_buffer_delay}]
   set tap [best_tap $taps $x $y $target]
   if {$tap eq ""} {
     error "no ungated clock net within $macro_clock_reach um of [$inst getName]"
@@ -164,16 +165,16 @@ foreach {inst iterms} $macro_clocks {
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  lappend macro_taps [list [$inst getName] $buffer $feeders $x $y]
+  lappend macro_taps [list [$inst getName] $buffer $feeders $x $y $lead]
 }
 
 estimate_parasitics -placement
 foreach entry $macro_taps {
-  lassign $entry name buffer feeders x y
+  lassign $entry name buffer feeders x y lead
   if {$feeders eq ""} continue
   set input_time [late_arrival "[$buffer getName]/A"]
   set output_time [late_arrival "[$buffer getName]/Y"]
-  set target [expr {$feeders - $macro_clock_lead - ($output_time - $input_time)}]
+  set target [expr {$feeders - $lead - ($output_time - $input_time)}]
   set tap [best_tap $taps $x $y $target]
   set input [$buffer findITerm A]
   if {[lindex $tap 0] ne [$input getNet]} {
