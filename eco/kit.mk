@@ -22,7 +22,7 @@ $(KIT_STAMP): $(KIT_SCRIPT) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patter
 	python3 eco/kit_update.py $(ECO_PLATFORM) --platform $(PLATFORM_DIR) --jobs $(KIT_JOBS) \
 	  > $(ECO_DIR)/kit_update.log || { cat $(ECO_DIR)/kit_update.log; exit 1; }
 	@grep -E '^(total|setRC|rcx|Liberty)' $(ECO_DIR)/kit_update.log
-	@touch $@
+	cd $(ECO_PLATFORM) && sha256sum banned_cells.txt setRC.tcl rcx_patterns.rules > $(abspath $@)
 
 kit-check: $(KIT_STAMP)
 	python3 tests/kit/check_kit.py $(ECO_PLATFORM) --platform $(PLATFORM_DIR)

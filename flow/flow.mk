@@ -23,6 +23,10 @@ place: $(FLOW_PLACED)
 FLOW_STAGES := floorplan pins pdn scan_swap place_global scan_stitch place cts route final close eco_route eco
 $(FLOW_STAGES:%=$(FLOW_BUILD)/%.odb): $(call stamp,$(FLOW_SETTINGS) $(FLOW_SDC))
 
+# The databases' stamps are named here, so that make never takes them for intermediate files,
+# which it would remake behind a pattern rule every time.
+$(call stamp,$(FLOW_STAGES:%=$(FLOW_BUILD)/%.odb)):
+
 $(FLOW_BUILD)/floorplan.odb:    $(call stamp,flow/floorplan.tcl $(NETLIST))
 $(FLOW_BUILD)/pins.odb:         $(call stamp,flow/pins.tcl $(FLOW_BUILD)/floorplan.odb)
 $(FLOW_BUILD)/pdn.odb:          $(call stamp,flow/pdn.tcl $(FLOW_BUILD)/pins.odb)
@@ -34,8 +38,8 @@ $(FLOW_BUILD)/cts.odb:          $(call stamp,flow/cts.tcl $(FLOW_BUILD)/place.od
 $(FLOW_BUILD)/route.odb:        $(call stamp,flow/route.tcl $(FLOW_BUILD)/cts.odb)
 $(FLOW_BUILD)/final.odb:        $(call stamp,flow/final.tcl $(SHIFT_SDC) $(FLOW_BUILD)/route.odb)
 $(FLOW_BUILD)/close.odb:        $(call stamp,flow/close.tcl $(SHIFT_SDC) $(FLOW_BUILD)/final.odb)
-$(FLOW_BUILD)/eco_route.odb:    $(call stamp,flow/eco_route.tcl $(SHIFT_SDC) $(FLOW_BUILD)/close.odb) $(KIT_STAMP)
-$(FLOW_BUILD)/eco.odb:          $(call stamp,flow/eco.tcl $(SHIFT_SDC) $(FLOW_BUILD)/eco_route.odb) $(KIT_STAMP)
+$(FLOW_BUILD)/eco_route.odb:    $(call stamp,flow/eco_route.tcl $(SHIFT_SDC) $(FLOW_BUILD)/close.odb $(KIT_STAMP))
+$(FLOW_BUILD)/eco.odb:          $(call stamp,flow/eco.tcl $(SHIFT_SDC) $(FLOW_BUILD)/eco_route.odb $(KIT_STAMP))
 
 $(FLOW_BUILD)/%.odb:
 	$(if $(PNR_CMD),,$(error PNR_CMD is not set: include tools/tools.mk first))
@@ -110,7 +114,7 @@ $(FLOW_BUILD)/reports/%_path_classes.rpt: $(call stamp,$(FLOW_BUILD)/%.odb flow/
 	@cat $@
 
 $(FLOW_BUILD)/reports/close_updated_kit_path_classes.rpt: \
-    $(call stamp,$(FLOW_BUILD)/close.odb flow/path_classes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)) $(KIT_STAMP)
+    $(call stamp,$(FLOW_BUILD)/close.odb flow/path_classes.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(KIT_STAMP))
 	REPORT_STAGE=close REPORT_KIT=updated $(PNR_CMD) flow/path_classes.tcl \
 	  > $(FLOW_BUILD)/logs/close_updated_kit_path_classes.log 2>&1 || \
 	  { tail -n 30 $(FLOW_BUILD)/logs/close_updated_kit_path_classes.log; exit 1; }
