@@ -6,6 +6,47 @@ Aosta-PBUF is a flat hard block in ASAP7, one level with top module ``aosta_pbuf
 ports and registers are specified in the interface specification, and its design and floorplan in
 the design specification.
 
+Two builds are handed over. The frozen build is the layout signed off with the installed kit. The
+ECO build is the same layout after the kit update (below), signed off at the same limits with the
+updated kit. A chip that uses the updated kit takes the ECO build's views.
+
+Views
+-----
+
+``make views`` writes the views of the frozen build into ``build/views/close/``, and ``make
+views-eco`` those of the ECO build into ``build/views/eco/``, each from its signed-off database.
+``make views-check`` reads them back as the chip would. Views are built, not kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - contents
+   * - ``aosta_pbuf.gds``
+     - full layout with the standard cells merged in. The SRAM and register file macros are the
+       kit's abstracts and have no layout of their own.
+   * - ``aosta_pbuf.lef``
+     - abstract: outline 292.68 x 195.75 um, signal pins on M4 to M7, obstructions over the
+       whole outline on M1 to M8, ``VDD`` and ``VSS`` pins on the M9 mesh
+   * - ``aosta_pbuf_slow.lib``, ``aosta_pbuf_fast.lib``
+     - timing models at SS and FF, each written with that corner alone loaded, with the clock
+       tree propagated. The arcs carry the clock insertion delay and the port timing.
+   * - ``aosta_pbuf.v``
+     - gate-level netlist with the scan chains stitched
+   * - ``aosta_pbuf_slow.spef``, ``_typical``, ``_fast``
+     - extracted parasitics. The kit has one set of extraction rules, so the three files are
+       equal. The ECO's views come from the updated rules.
+   * - ``aosta_pbuf_func.sdc``, ``aosta_pbuf_shift.sdc``
+     - the block's constraints for each mode, standing alone. The port delays are written as the
+       timer resolved them on the routed database, against one reference register at the mean
+       clock arrival.
+
+The Liberty models leave out the timing exceptions that end at ports (the reset and ``scan_out``
+bounds), so they are tighter there than the block. Figures in all views that rest on the
+typical-only SRAM and register file views are estimates.
+
 Clocks
 ------
 
@@ -18,10 +59,12 @@ clock           ``func``        ``shift``       notes
 
 * The block's timing assumes 30 ps of setup and 8 ps of hold uncertainty on both clocks. The
   chip's jitter must fit within them.
-* The block contains its clock trees. Port budgets count from the mean clock arrival at the block's
-  registers, so the chip must deliver ``clk`` to the pin early by the block's insertion delay. The
-  routed layouts measured a mean of about 345 ps at the slow corner (r05 and r07), above the
-  estimate of 200 to 240 ps. The figure of the signed-off layout is given in the Liberty view.
+* The block contains its clock trees. Port budgets count from the mean clock arrival at the
+  block's registers, so the chip must deliver ``clk`` to the pin early by the block's insertion
+  delay. The Liberty views give it as the clock tree path of ``clk``. At the smallest input slew
+  the frozen build's is 273 to 382 ps at SS and 145 to 216 ps at FF, and the ECO build's 298 to
+  424 ps at SS and 159 to 240 ps at FF (views of r21). The ECO's tree is slower because its clock
+  gates moved from SLVT to LVT.
 * No port runs on a divided or derived clock.
 
 Resets
@@ -29,15 +72,15 @@ Resets
 
 * ``rst_n`` and ``apb_presetn`` are active low and may change at any time. Both their assertion
   and their release pass a two-flop synchronizer inside the block, so the block's ports change only
-  after clock edges, two edges after the reset is sampled. The chip needs no reset synchronizer for
-  them.
+  just after clock edges. The chip needs no reset synchronizer for them.
 * Each reset must be held low for at least four cycles of its domain's clock, with that clock
-  running. At power-up the block's outputs are undefined until the second edge of each clock that
-  samples its reset low, so the neighbours must still be in reset then. ``rst_n`` should also be held for at least four ``apb_pclk`` cycles, so that a transfer
-  waiting on the core always ends with ``apb_pslverr``.
+  running. At power-up both resets must be asserted, and the block's outputs are undefined until
+  just after the second edge of each clock that samples its reset low. The neighbours must keep
+  ``in*_valid``, ``out*_ready`` and ``apb_psel`` low until then.
 * Either reset can be used alone. A core reset discards all buffered cells and returns the
-  configuration to its reset values. An APB reset leaves traffic and configuration untouched.
-* Both resets must be asserted at power-up.
+  configuration to its reset values. APB transfers go on through it with their usual wait states,
+  and those that the core takes while in reset end with ``apb_pslverr`` and have no effect. An
+  APB reset abandons the transfer in progress and leaves traffic and configuration untouched.
 * In ``scan_mode`` the synchronizers are bypassed, and the tester drives both resets directly.
 
 Port timing
@@ -86,8 +129,9 @@ Port timing
 * Ingress inputs reach registers at the pins through at most one gate. ``out*_ready`` drives a
   short select in front of the resequencer's registers and the event counters. Cell port outputs
   come from registers.
-* The outputs of the reset synchronizers, which fall as soon as a reset is asserted, also gate
-  ``in*_ready``, ``out*_valid`` and ``apb_pready`` just before their pins to close them at once.
+* The second flop of the core reset synchronizer closes ``in*_ready`` and ``out*_valid`` through
+  one gate at the pins, and that of the APB reset synchronizer closes ``apb_pready``. These paths
+  are timed with the port budgets.
 * Pin layers and positions are given in the LEF view. Pins on the west and east edges use the
   horizontal layers and pins on the south edge the vertical layers.
 
@@ -95,13 +139,37 @@ Power
 -----
 
 * The block's supply is an M8 and M9 mesh, which the chip must feed directly at its bumps, on a
-  50 um pitch for each rail. No chip grid may stand between the bumps and this mesh.
+  50 um pitch for each rail. No chip grid may stand between the bumps and this mesh. The LEF
+  view gives the M9 straps as the supply pins and blocks M8.
 * The static IR budget of 2.5% per rail is used up inside the block, from bump to cell. Package and
   board drop lie outside this budget.
-* We estimate the block at about 100 mW at full load, 62 mW of it in the SRAM macros. This figure
-  rests on typical-only macro views and is an estimate.
+* Sign-off estimates the frozen build at 132.3 mW and the ECO build at 134.2 mW (r21) on the
+  workload run's activity at the typical corner,
+  with the macros at 9 mW for each SRAM and 2 mW for each register file. It rests on typical-only
+  macro views and is an estimate.
 * Signals use M1 to M7 throughout the outline, and M8 and M9 carry the block's power. No chip
   signal can cross the block.
+
+Kit update
+----------
+
+The kit update is applied at build time by ``eco/kit_update.py`` to a copy of the installed kit:
+
+* In each of RVT, LVT and SLVT it bans the smallest drive of every logic function that also comes
+  larger (46 cells a Vt), and every SLVT flip-flop, latch and clock gate (26 more). Tie, tap,
+  filler and decap cells and the hold buffers come in one drive or have no logic function and
+  are not banned.
+* It raises wire capacitance by 10% on M1 to M5 and by 6% on M6 and M7, in the extraction rules
+  and in the layer RC of the flow. Resistance and vias are unchanged.
+
+The ECO build replaces every banned instance with the next drive of its function (SLVT storage
+cells move to LVT), repairs timing under the new capacitance, and reroutes what changed. Its ports,
+pins, pin order, outline, macros and power straps are those of the frozen build, and its logic is
+the frozen build's up to sizes and buffers. In r21 it replaced 37,941 instances of 64 types,
+added 606 cells, and grew the cell area from 10,025 to 10,772 um2 (50.9% utilization). Sign-off
+read +9.5 ps of setup at SS, +12.7 ps of hold at FF and 134.2 mW, against +13.4 ps, +10.8 ps and
+132.3 mW for the frozen build. The ECO's clock tree is slower, so its port budgets count from a
+later mean arrival (400 against 369 ps at SS).
 
 Test
 ----
@@ -110,8 +178,10 @@ Test
   ``clk`` and chain 7 on ``apb_pclk``. No chain changes clock.
 * Shift runs at 10 ns on both clocks with ``scan_en`` and ``scan_mode`` high. ``scan_en`` is also
   the test enable of all clock gates. Capture takes ``scan_en`` low with ``scan_mode`` high.
-* In the placed design of r04, chains 0 to 6 hold 1,875 or 1,876 flip-flops each and chain 7
-  holds 84. The stitched lengths of the final netlist are given with it.
+* The flip-flops of the three reset synchronizers are not on the chains, since ``scan_mode``
+  bypasses them.
+* The chain order of the netlist view is written with the layout (``scan_chains_tree.txt`` in the
+  flow's build folder). The ECO keeps every register and its chain position.
 * In functional use ``scan_en`` and ``scan_mode`` must be tied low.
 
 Constant outputs
@@ -133,30 +203,3 @@ What the system must handle
   the crossbar must stop sending to that port's queues, for example by reading ``QUEUE_FILL``.
 * The block does not interpret end of packet. Cells of two packets sent to one queue from both
   ingress ports at once interleave, so the crossbar must send one packet at a time to a queue.
-
-Hand-off views
---------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - view
-     - contents
-   * - GDS
-     - full layout with the macros merged in
-   * - LEF
-     - outline, pins with their layers, routing blockage on M1 to M7, power on M8 and M9
-   * - Liberty
-     - timing model of the ports at the slow and fast corners, with the clock insertion delay
-   * - netlist
-     - gate-level Verilog with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - the block's constraints for ``func`` and ``shift``
-
-The Makefile builds all views from the signed-off database. Figures in them that rest on the
-typical-only SRAM and register file views are estimates. After the kit update the views are rebuilt
-from the ECO database. Macros, pins and power straps do not move in the ECO, so the LEF keeps its
-pins and outline.

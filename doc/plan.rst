@@ -464,6 +464,18 @@ The ingress budgets leave about a third of the period inside the block. The inpu
 the ``in*_ready`` registers are therefore placed at the west pins, and the output registers at the
 east pins.
 
+.. figure:: units.png
+   :width: 100%
+
+   Routed design of r21 with the cells coloured by unit (``scripts/unit_picture.sh``). Registers
+   carry their unit in their names. Other cells take the unit of most of their neighbours on nets
+   of up to 20 pins, so the colours of logic cells are inferred.
+
+The routed design follows this plan for the slices, the ingress units, the resequencers and the
+tables. The placer put the stamp, most of the allocator and both schedulers south of the slice
+row in the west half rather than in the northern region, and the read crossbar's first levels in
+the channels beside the eastern slices.
+
 Clock tree
 ----------
 

@@ -199,3 +199,33 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - 0
      - 9,988 (layout)
      - :doc:`r17_second_review`
+   * - r19
+     - 25261b3, 53,060 cells
+     - close, SIGNOFF PASS (new machine)
+     - +20.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,988 (layout)
+     - :doc:`r19_new_machine`
+   * - r20
+     - 03bdd09, 53,460 cells
+     - close and ECO trials
+     - +22.2 (ECO +4.4)
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 10,025 (layout)
+     - :doc:`r20_review_and_eco`
+   * - r21
+     - be8e98f, 53,460 cells
+     - clean checkout, frozen and ECO SIGNOFF PASS
+     - +22.2 (ECO +4.4); sign-off +13.4 (ECO +9.5)
+     - 0
+     - +10.8 (ECO +12.8); sign-off +10.8 (ECO +12.7)
+     - 0
+     - 0
+     - 10,025 (ECO 10,772)
+     - :doc:`r21_clean_signoff`
