@@ -517,8 +517,101 @@ copy of the installed kit into the build folder.
 * It raises wire capacitance by 10% on M1 to M5 and 6% on M6 and M7, in the extraction rules and in
   the flow's layer RC.
 
-The ECO stage reads the frozen routed database, resizes the banned instances, repairs timing under
-the new RC and reroutes only what changed. The frozen design's RTL and scripts stay as they are. Any
+The ban is read on the library's own cell list (the 202 cells of each Vt in the AO, INVBUF, OA,
+SIMPLE and SEQ Liberty files), not on the flow's don't-use list. A function is a family of cells
+with one name stem, the same pins and the same logic, and a letter after the drive (``BUFx4f``,
+``ICGx4DC``) marks a layout variant of the same family.
+
+* Scan flip-flops (SDFH, SDFL) are families of their own, so their x1 is banned in RVT and LVT,
+  and every SLVT one is banned as a flip-flop.
+* Clock gates hold a latch, so every SLVT ICG is banned, and ICGx1 in RVT and LVT.
+* The hold buffers HB1 to HB4, TIEHI and TIELO come in one drive and are kept. Tap, filler and
+  decap cells have no logic function and are kept.
+
+.. list-table:: Cells banned by ``eco/kit_update.py`` (its ``banned_summary.txt``)
+   :header-rows: 1
+
+   * - cells
+     - RVT
+     - LVT
+     - SLVT
+   * - smallest drive of 46 functions (AND2x2, AO21x1, BUFx2, INVxp33, NAND2xp33, OR2x2,
+       SDFHx1, ICGx1 and others)
+     - 46
+     - 46
+     - 46
+   * - further SLVT flip-flops, latches and clock gates
+     - 0
+     - 0
+     - 26
+   * - total
+     - 46
+     - 46
+     - 72
+
+By function, with the drives banned (in SLVT all listed drives, in RVT and LVT the first):
+
+========= ==== ==== ==== =======================================================================================
+function  RVT  LVT  SLVT banned drives
+========= ==== ==== ==== =======================================================================================
+AND2      1    1    1    AND2x2
+AND3      1    1    1    AND3x1
+AND4      1    1    1    AND4x1
+AND5      1    1    1    AND5x1
+AO21      1    1    1    AO21x1
+AO22      1    1    1    AO22x1
+AO221     1    1    1    AO221x1
+AO32      1    1    1    AO32x1
+AO331     1    1    1    AO331x1
+AO332     1    1    1    AO332x1
+AO333     1    1    1    AO333x1
+AOI21     1    1    1    AOI21xp33
+AOI211    1    1    1    AOI211xp5
+AOI22     1    1    1    AOI22xp33
+AOI221    1    1    1    AOI221xp5
+AOI31     1    1    1    AOI31xp33
+BUF       1    1    1    BUFx2
+CKINVDC   1    1    1    CKINVDCx5p33
+DFFASRHQN 0    0    1    DFFASRHQNx1
+DFFHQ     0    0    1    DFFHQx4
+DFFHQN    1    1    3    DFFHQNx1, DFFHQNx2, DFFHQNx3
+DFFLQ     0    0    1    DFFLQx4
+DFFLQN    1    1    3    DFFLQNx1, DFFLQNx2, DFFLQNx3
+DHL       1    1    3    DHLx1, DHLx2, DHLx3
+DLL       1    1    3    DLLx1, DLLx2, DLLx3
+ICG       1    1    10   ICGx1, ICGx2, ICGx2p67DC, ICGx3, ICGx4, ICGx4DC, ICGx5, ICGx5p33DC, ICGx6p67DC, ICGx8DC
+INV       1    1    1    INVxp33
+MAJ       1    1    1    MAJx2
+NAND2     1    1    1    NAND2xp33
+NAND3     1    1    1    NAND3xp33
+NAND4     1    1    1    NAND4xp25
+NOR2      1    1    1    NOR2xp33
+NOR3      1    1    1    NOR3xp33
+NOR4      1    1    1    NOR4xp25
+O2A1O1I   1    1    1    O2A1O1Ixp33
+OA331     1    1    1    OA331x1
+OA332     1    1    1    OA332x1
+OA333     1    1    1    OA333x1
+OAI21     1    1    1    OAI21xp33
+OAI22     1    1    1    OAI22xp33
+OAI31     1    1    1    OAI31xp33
+OR2       1    1    1    OR2x2
+OR3       1    1    1    OR3x1
+OR4       1    1    1    OR4x1
+OR5       1    1    1    OR5x1
+SDFH      1    1    4    SDFHx1, SDFHx2, SDFHx3, SDFHx4
+SDFL      1    1    4    SDFLx1, SDFLx2, SDFLx3, SDFLx4
+XNOR2     1    1    1    XNOR2xp5
+XOR2      1    1    1    XOR2xp5
+========= ==== ==== ==== =======================================================================================
+
+Because the flow already keeps the xp drives out, the ban falls on the x1 and x2 drives in use:
+37,941 of the 67,214 instances of r21, of 64 types, mostly ``SDFHx1`` (12,029 in RVT),
+``BUFx2`` and ``AO32x1``.
+
+The ECO's first stage reads the frozen routed database, resizes the banned instances, repairs
+timing under the new RC and reroutes only what changed. The second reads that database afresh, so
+that the port budgets follow the resized clock tree, and sizes the last misses. The frozen design's RTL and scripts stay as they are. Any
 RTL or test change is a patch in ``eco/`` applied to a copy. Macros, pins and power straps stay
 where they are, which the ECO's sign-off configuration checks with its frozen table and a diff
 against the frozen database. The frozen design keeps the setup margin derived below, mostly on the
