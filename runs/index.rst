@@ -229,3 +229,13 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - 0
      - 10,025 (ECO 10,772)
      - :doc:`r21_clean_signoff`
+   * - r22
+     - bd47ae7 (release 1.0)
+     - release runs of r21's build
+     - sign-off +13.4 (ECO +9.5)
+     - 0
+     - sign-off +10.8 (ECO +12.7)
+     - 0
+     - 0
+     - 10,025 (ECO 10,772)
+     - :doc:`r22_release`

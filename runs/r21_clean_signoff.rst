@@ -38,6 +38,30 @@ record      20 figures were written to runs/signoff.csv, not   ``--record`` writ
             compared
 =========== ================================================== ============================================
 
+Stages redone by content
+------------------------
+
+Every stage depends on SHA-256 stamps of its script, the settings, the constraints and its input
+database, kept in ``build/stamps/``. A first run showed that make took the stage databases'
+stamps behind a pattern rule for intermediate files and redid the ECO's reports on every call;
+d06e214 names those stamps. Then, on a fresh clone of d06e214 whose ``build/`` pointed at the
+finished build of r20's last layout (the same files as r21's):
+
+::
+
+  $ make final eco THREADS=8                # fresh clone, build kept
+  real    0m2.555s                          # nothing ran
+
+  $ echo "# note" >> flow/route.tcl         # a changed script
+  $ make -n final eco
+  layout stage route, final, close, eco_route, eco, with their DEF, GDS and reports
+  $ make final eco THREADS=8
+  layout stage route took 68 s
+  real    1m11.231s
+
+The route stage ran again and wrote a byte-identical database, so the stamps behind it did not
+change and no later stage ran. ``make -n`` cannot know that in advance and lists the whole chain.
+
 Frozen build
 ------------
 
