@@ -6,7 +6,7 @@ set build_dir     [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : 
 set netlist_file  [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/aosta_pbuf.v"}]
 set sdc_file      [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
 set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
-set thread_count  8
+set thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # LIBRARIES
 set vt_flavors    {R L SL}

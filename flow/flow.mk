@@ -7,7 +7,9 @@ FLOW_BUILD ?= build/flow
 NETLIST    ?= build/synth/aosta_pbuf.v
 FLOW_SDC   ?= constraints/func.sdc
 SHIFT_SDC  ?= constraints/shift.sdc
-export FLOW_BUILD NETLIST FLOW_SDC SHIFT_SDC
+# The stage scripts take their thread count from here; runs repeat exactly at a fixed count.
+FLOW_THREADS ?= $(PNR_THREADS)
+export FLOW_BUILD NETLIST FLOW_SDC SHIFT_SDC FLOW_THREADS
 
 FLOW_SETTINGS := flow/config.tcl flow/setup.tcl
 FLOW_PLACED   := $(FLOW_BUILD)/place.def $(FLOW_BUILD)/scan_swap.def $(FLOW_BUILD)/reports/place_timing.rpt
