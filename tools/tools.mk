@@ -1,6 +1,8 @@
 # COMMANDS
 SYNTH_CMD   = gatesyn
 PNR_CMD     = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+# options of the router's own, which the layout scripts source
+export FLOW_TOOL_OPTIONS := tools/router_options.tcl
 SIM_CMD     = poppy sim --threads $(SIM_THREADS)
 EQUIV_CMD   = tools/equiv.sh
 
