@@ -20,7 +20,8 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $close_setup_margin -sequence {size swap vt_swap}
-repair_timing -hold -hold_margin $final_hold_margin
+repair_timing -hold -hold_margin $final_hold_margin {*}$hold_repair_options
+write_endpoint_slacks $build_dir/reports/close_repaired_slacks.txt 150
 place_changed $before
 global_route -end_incremental
 
@@ -43,6 +44,7 @@ check_placement -verbose -report_file_name $build_dir/reports/close_check.rpt
 extract_wires close_end
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+write_endpoint_slacks $build_dir/reports/close_rerouted_slacks.txt 150
 
 save_stage close
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $build_dir/close.v

@@ -114,12 +114,20 @@ set cts_cluster_diameter 40         ;# um
 set macro_clock_lead     [dict create fakeram7_256x256 60.0 fakeregfile_128x64 25.0]
 set macro_clock_buffer_delay 30.0   ;# ps, the macro clock buffer at SS
 set macro_clock_reach    60.0       ;# um, from the macro clock pin to its tap
-set hold_margin          5.0        ;# ps, on top of the 8 ps hold uncertainty
+# ps, on the global routes. The final stage repairs hold again on extracted wires, and
+# detailed routing moved hold slack below 20 ps by -8.5 to +5.4 ps (r23), so a margin here
+# would only add buffers that the extracted wires may not need.
+set hold_margin          0.0
 
 # FINAL
-set final_setup_margin   12.0       ;# ps, setup repair on extracted wires; the reroute took 7 ps (r11)
-set final_hold_margin    8.0        ;# ps, sign-off read hold 2.4 ps below the flow (r12)
-set close_setup_margin   10.0       ;# ps, sizing on the routed wires after the last hold pass (r17)
+# Margins cover how far the flow reads above sign-off and how far the reroute after a repair
+# moves the slack. In r23 the flow read setup at SS up to 6.0 ps and hold at FF up to 5.4 ps
+# above sign-off on endpoints within 20 ps of failing. The final stage's reroute took up to
+# 7.5 ps of setup from endpoints within 30 ps (r23), the close stage's up to 4.4 ps (r23), and
+# hold moved by -3.1 to +3.1 ps within 20 ps (1st to 99th percentile, r24).
+set final_setup_margin   13.5       ;# ps, 6.0 + 7.5
+set final_hold_margin    8.5        ;# ps, 5.4 + 3.1, in the final and close stages
+set close_setup_margin   10.5       ;# ps, 6.0 + 4.4, sizing on the routed wires after the last hold pass
 set final_slew_margin    10         ;# percent of the slew limits, repair on extracted wires
 set final_neighbourhood  1.0        ;# um round a changed cell whose nets are routed again
 

@@ -212,8 +212,8 @@ foreach entry $macro_taps {
 close $report
 
 # REPAIR
+# Hold waits for the routed wires, which move it by more than it needs here.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/reports/cts_check.rpt
 

@@ -21,10 +21,12 @@ set before [snapshot_instances]
 extract_wires eco_start
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+write_endpoint_slacks $build_dir/reports/eco_start_slacks.txt 150
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $close_setup_margin -sequence {size swap vt_swap}
-repair_timing -hold -hold_margin $final_hold_margin
+repair_timing -hold -hold_margin $final_hold_margin {*}$hold_repair_options
+write_endpoint_slacks $build_dir/reports/eco_repaired_slacks.txt 150
 place_changed $before
 global_route -end_incremental
 
@@ -47,6 +49,7 @@ check_placement -verbose -report_file_name $build_dir/reports/eco_check.rpt
 extract_wires eco_end
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+write_endpoint_slacks $build_dir/reports/eco_rerouted_slacks.txt 150
 
 # BANNED CELLS LEFT
 set left 0

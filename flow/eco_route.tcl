@@ -116,14 +116,15 @@ foreach {mode value} {shift 1 func 0} {
   set_mode $mode
   set_case_analysis $value [get_ports $scan_enable_port]
 }
-repair_timing -hold -hold_margin $final_hold_margin
+repair_timing -hold -hold_margin $final_hold_margin {*}$hold_repair_options
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $final_hold_margin
+repair_timing -hold -hold_margin $final_hold_margin {*}$hold_repair_options
 # The port buffer of the frozen flow may be banned itself.
 if {[is_banned $port_buffer]} {
   set port_buffer [replacement_of [[ord::get_db] findMaster $port_buffer]]
 }
 puts "eco_route: port buffers added: [buffer_bare_ports eco_port]"
+write_endpoint_slacks $build_dir/reports/eco_route_repaired_slacks.txt 150
 
 # Only new and resized cells are placed; the rest keep their places.
 place_changed $before

@@ -13,6 +13,7 @@ set before [snapshot_instances]
 extract_wires final_start
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+write_endpoint_slacks $build_dir/reports/final_start_slacks.txt 150
 
 global_route -start_incremental
 
@@ -32,16 +33,20 @@ foreach {mode value} {shift 1 func 0} {
 # HOLD ON EXTRACTED WIRES
 # Hold is repaired again on the extracted wires, in both modes at both corners. Shift
 # mode brings the scan inputs, which functional mode leaves without a hold check.
-repair_timing -hold -hold_margin $final_hold_margin
+repair_timing -hold -hold_margin $final_hold_margin {*}$hold_repair_options
 
 # Hold buffers on the ingress inputs, whose window is narrow at SS, can take the last
 # picoseconds of setup, so setup is repaired once more on the same wires, with a margin
 # for the reroute, and then hold again where that took it.
 repair_timing -setup -setup_margin $final_setup_margin
-repair_timing -hold -hold_margin $final_hold_margin
+repair_timing -hold -hold_margin $final_hold_margin {*}$hold_repair_options
 
 # Repair can leave a port on logic again.
 puts "final: port buffers added: [buffer_bare_ports final_port]"
+
+# Slacks as the repair saw them, against the same endpoints on the rerouted wires below;
+# the difference sets the margins.
+write_endpoint_slacks $build_dir/reports/final_repaired_slacks.txt 150
 place_changed $before
 global_route -end_incremental
 
@@ -62,6 +67,9 @@ if {$antenna_count > 0} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name $build_dir/reports/final_check.rpt
+
+extract_wires final_end
+write_endpoint_slacks $build_dir/reports/final_rerouted_slacks.txt 150
 
 save_stage final
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $build_dir/final.v

@@ -11,7 +11,7 @@ SHIFT_SDC  ?= constraints/shift.sdc
 FLOW_THREADS ?= $(PNR_THREADS)
 export FLOW_BUILD NETLIST FLOW_SDC SHIFT_SDC FLOW_THREADS
 
-FLOW_SETTINGS := flow/config.tcl flow/setup.tcl
+FLOW_SETTINGS := flow/config.tcl flow/setup.tcl $(FLOW_TOOL_OPTIONS)
 FLOW_PLACED   := $(FLOW_BUILD)/place.def $(FLOW_BUILD)/scan_swap.def $(FLOW_BUILD)/reports/place_timing.rpt
 
 .PHONY: place-constraints place-constraints-selftest floorplan place place-check place-check-selftest place-picture cts route final clock-report eco path-classes path-classes-eco clean-flow
@@ -146,6 +146,26 @@ $(CLOCK_REPORTS) &: \
 eco: $(FLOW_BUILD)/eco.def $(FLOW_BUILD)/eco.gds $(FLOW_BUILD)/reports/eco_route_timing.rpt \
      $(FLOW_BUILD)/reports/eco_timing.rpt $(FLOW_BUILD)/reports/eco_shift_timing.rpt
 	@cat $(FLOW_BUILD)/reports/eco_route.rpt $(FLOW_BUILD)/reports/eco.rpt
+
+# FLOW AGAINST SIGN-OFF
+# The close and ECO stages write their endpoint slacks on the extracted wires; these compare them
+# with the last sign-off run of the same database, by port class, and the reroutes' shifts.
+SIGNOFF_TIMING     ?= build/signoff/aosta_pbuf/timing
+ECO_SIGNOFF_TIMING ?= build/signoff/aosta_pbuf_eco/timing
+.PHONY: flow-vs-signoff flow-vs-signoff-eco reroute-shift
+flow-vs-signoff: $(FLOW_BUILD)/close.odb
+	python3 scripts/flow_vs_signoff.py $(FLOW_BUILD)/reports/close_rerouted_slacks.txt $(SIGNOFF_TIMING)
+flow-vs-signoff-eco: $(FLOW_BUILD)/eco.odb
+	python3 scripts/flow_vs_signoff.py $(FLOW_BUILD)/reports/eco_rerouted_slacks.txt $(ECO_SIGNOFF_TIMING)
+reroute-shift: $(FLOW_BUILD)/close.odb
+	python3 scripts/slack_shift.py $(FLOW_BUILD)/reports/route_repaired_slacks.txt $(FLOW_BUILD)/reports/final_start_slacks.txt --window 20
+	python3 scripts/slack_shift.py $(FLOW_BUILD)/reports/final_repaired_slacks.txt $(FLOW_BUILD)/reports/final_rerouted_slacks.txt --window 30
+	python3 scripts/slack_shift.py $(FLOW_BUILD)/reports/close_repaired_slacks.txt $(FLOW_BUILD)/reports/close_rerouted_slacks.txt --window 30
+
+$(FLOW_BUILD)/reports/%_endpoint_slacks.txt: \
+    $(call stamp,$(FLOW_BUILD)/%.odb flow/endpoint_slacks.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(SHIFT_SDC))
+	REPORT_STAGE=$* $(PNR_CMD) flow/endpoint_slacks.tcl > $(FLOW_BUILD)/logs/$*_endpoint_slacks.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_endpoint_slacks.log; exit 1; }
 
 path-classes: $(FLOW_BUILD)/reports/close_path_classes.rpt $(FLOW_BUILD)/reports/close_hold_buffers.rpt
 path-classes-eco: $(FLOW_BUILD)/reports/close_updated_kit_path_classes.rpt $(FLOW_BUILD)/reports/eco_path_classes.rpt \

@@ -8,6 +8,8 @@ set_global_routing_layer_adjustment $route_min-$route_max $route_adjustment
 # GLOBAL ROUTE
 global_route -congestion_report_file $build_dir/reports/route_congestion.rpt
 estimate_parasitics -global_routing
+reread_constraints
+estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
 global_route -start_incremental
@@ -17,7 +19,8 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+write_endpoint_slacks $build_dir/reports/route_repaired_slacks.txt 150
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 

@@ -1,6 +1,13 @@
 source [file join [file dirname [info script]] config.tcl]
 
 set_thread_count $thread_count
+
+# OPTIONS OF THE TOOL SET
+# A tool set's own options come from its layer, which the make include names.
+set hold_repair_options {}
+if {[info exists ::env(FLOW_TOOL_OPTIONS)] && $::env(FLOW_TOOL_OPTIONS) ne ""} {
+  source $::env(FLOW_TOOL_OPTIONS)
+}
 file mkdir $build_dir/reports
 
 # LIBRARIES
@@ -108,12 +115,69 @@ proc load_stage {stage {corners {slow}}} {
   }
 }
 
+# The port budgets' reference register is chosen while the SDC is read, on the wires known
+# then. Read before the wires, it sat up to 15 ps off the mean that sign-off finds (r23), so
+# the SDC is read again once parasitics are in. The parasitics are then read once more,
+# because the SDC sets the port loads anew.
+proc reread_constraints {} {
+  global sdc_file shift_sdc_file dont_use_cells
+  if {[info exists ::loaded_modes] && $::loaded_modes} {
+    foreach mode {shift func} file [list $shift_sdc_file $sdc_file] {
+      set_mode $mode
+      read_sdc -mode $mode $file
+      set_propagated_clock [all_clocks]
+    }
+    set_dont_use $dont_use_cells
+    return
+  }
+  read_constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # Extracted wires reach the timer through a SPEF file, which every tool set reads.
 proc extract_wires {name} {
   global platform_dir build_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$name.spef
   read_spef $build_dir/$name.spef
+  reread_constraints
+  read_spef $build_dir/$name.spef
+}
+
+# Setup and hold slack of every endpoint within the window (ps) of failing, in both modes at
+# both corners, one line each.
+proc write_endpoint_slacks {file_name {window 200}} {
+  set report [open $file_name w]
+  puts $report "mode\tcorner\tside\tslack_ps\tendpoint\tstartpoint"
+  set modes [expr {[info exists ::loaded_modes] && $::loaded_modes}]
+  set scenes {func slow SS func fast FF}
+  if {$modes} {
+    lappend scenes shift shift_slow SS shift shift_fast FF
+  }
+  foreach {mode scene corner} $scenes {
+    if {$modes} {
+      set_mode $mode
+    }
+    foreach side {max min} {
+      set count 0
+      foreach path [find_timing_paths -path_delay $side -corner $scene -group_path_count 200000 \
+                      -endpoint_path_count 1 -slack_max $window -sort_by_slack] {
+        puts $report [format "%s\t%s\t%s\t%.2f\t%s\t%s" $mode $corner $side [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+        incr count
+      }
+      # shift mode's long period can leave no setup endpoint near failing
+      if {$count == 0 && "$corner $side" in {{SS max} {FF min}}} {
+        error "no endpoint found in $mode at $corner ($side)"
+      }
+    }
+  }
+  if {$modes} {
+    set_mode func
+  }
+  close $report
 }
 
 # Both modes at both corners, for hold repair after routing. Shift mode gets scenes of
@@ -133,6 +197,7 @@ proc load_stage_modes {stage} {
     set_propagated_clock [all_clocks]
   }
   set_dont_use $dont_use_cells
+  set ::loaded_modes 1
 }
 
 # Nets of every instance that was added, resized or moved since the snapshot, and of
