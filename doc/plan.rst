@@ -662,6 +662,12 @@ total                                                       12,490      47,500
   nearest 50,000, with 50,419 cells, so ``RESEQ_DEPTH`` is 5. The design is neither padded nor
   cut.
 
+The planned size of the frozen RTL is 53,460 cells at ``RESEQ_DEPTH`` 5 (synthesis of run r21),
+13,257 of them flip-flops. The fixes of review findings R13 to R16 took the RTL at freeze from
+50,559 to 53,060 cells (commit 25261b3), and the fix of R17 added 400 more for the third reset
+synchronizer and the core side of the register handshake (commit 03bdd09). R18 to R20 changed no RTL.
+Each cell serves the function, so this size is kept rather than the estimate of about 50,000.
+
 Outline
 ~~~~~~~
 
@@ -760,17 +766,17 @@ ECO margin
 Figures fixed later
 ~~~~~~~~~~~~~~~~~~~
 
-======================== ==========================================
+======================== ==========================================================================
 figure                   value
-======================== ==========================================
-cell count               50,419 at the first synthesis (r01)
+======================== ==========================================================================
+cell count               50,419 at the first synthesis (r01), 53,460 planned for the frozen RTL (r21)
 ``RESEQ_DEPTH``          5, from the first synthesis (r01)
 die                      292.68 x 195.75 um (57,292 um2)
 core                     290.52 x 193.59 um (56,242 um2), 1.08 um margin
 starting utilization     47.0%, (8,564 + 17,882 um2) over the core
 RTL freeze               the RTL of commit aa0b617 (50,559 cells)
 RTL after R13 to R16     the RTL of commit 25261b3 (53,060 cells, 47.4% starting utilization)
-======================== ==========================================
+======================== ==========================================================================
 
 The outline comes from the frozen netlist, with scan flip-flops counted at their scan twins, at
 47% starting utilization and 1.5 to 1, on whole sites and rows. From the freeze on it is fixed in
