@@ -45,6 +45,7 @@ include eco/kit.mk
 # layout stages and the hand-off views
 include flow/flow.mk
 include flow/views.mk
+include flow/release.mk
 
 # the project's own checks of netlists and RTL, and of the ECO against the frozen build
 include scripts/checks.mk

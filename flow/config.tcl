@@ -135,5 +135,8 @@ set final_neighbourhood  1.0        ;# um round a changed cell whose nets are ro
 # The kit update writes an updated copy of the platform and its list of banned cells.
 set eco_platform_dir [expr {[info exists ::env(ECO_PLATFORM)] ? $::env(ECO_PLATFORM) : "build/eco/platform"}]
 set eco_neighbourhood 2.0           ;# um round a changed cell whose nets are routed again
-set eco_setup_margin 12.0           ;# ps, as in the final stage
+# ps, 6.0 of the flow's reading above sign-off and the median 6.4 ps that the ECO's reroute of
+# about 67,000 nets took from endpoints within 30 ps of failing (r24). Its worst loss there was
+# 36.8 ps, which the eco stage closes on the routed wires at the close stage's margins.
+set eco_setup_margin 12.5
 set eco_banned_file  [expr {[info exists ::env(ECO_BANNED)] ? $::env(ECO_BANNED) : "$eco_platform_dir/banned_cells.txt"}]
