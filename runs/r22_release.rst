@@ -1,7 +1,7 @@
 r22: release 1.0
 ================
 
-Release 1.0 is commit bd47ae7, tagged ``v1.0``. It holds the RTL, scripts and configurations of
+Release 1.0 is commit bd47ae7. It holds the RTL, scripts and configurations of
 r21 (be8e98f) and the figures that r21 recorded in ``runs/signoff.csv``; the commits between them
 change the build's dependencies, documents and records only. The release runs read r21's build
 folder from a fresh clone of bd47ae7, both at once with four jobs each:

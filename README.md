@@ -15,7 +15,7 @@ The units are shown in colour in the floorplan section of the plan.
 
 ## Status
 
-Release 1.0 is commit bd47ae7, tagged `v1.0`, on which both release runs (`signoff run ...
+Release 1.0 is commit bd47ae7, on which both release runs (`signoff run ...
 --release`) passed ([runs/r22_release.rst](runs/r22_release.rst)). Two builds are signed off at the
 specification's limits by the machine's `signoff` command, which is the project's sign-off:
 
