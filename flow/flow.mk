@@ -21,8 +21,8 @@ place: $(FLOW_PLACED)
 
 # STAGES
 # Every stage reads the settings and the functional SDC, its own script and the database of the
-# stage before it. The final and close stages also read the shift-mode SDC.
-FLOW_STAGES := floorplan pins pdn scan_swap place_global scan_stitch place cts route final close eco_route eco
+# stage before it. The final, recovery and close stages also read the shift-mode SDC.
+FLOW_STAGES := floorplan pins pdn scan_swap place_global scan_stitch place cts route final recover close eco_route eco
 $(FLOW_STAGES:%=$(FLOW_BUILD)/%.odb): $(call stamp,$(FLOW_SETTINGS) $(FLOW_SDC))
 
 # The databases' stamps are named here, so that make never takes them for intermediate files,
@@ -39,7 +39,8 @@ $(FLOW_BUILD)/place.odb:        $(call stamp,flow/place.tcl $(FLOW_BUILD)/scan_s
 $(FLOW_BUILD)/cts.odb:          $(call stamp,flow/cts.tcl flow/scan_order.tcl $(FLOW_BUILD)/place.odb)
 $(FLOW_BUILD)/route.odb:        $(call stamp,flow/route.tcl $(FLOW_BUILD)/cts.odb)
 $(FLOW_BUILD)/final.odb:        $(call stamp,flow/final.tcl $(SHIFT_SDC) $(FLOW_BUILD)/route.odb)
-$(FLOW_BUILD)/close.odb:        $(call stamp,flow/close.tcl $(SHIFT_SDC) $(FLOW_BUILD)/final.odb)
+$(FLOW_BUILD)/recover.odb:      $(call stamp,flow/recover.tcl $(SHIFT_SDC) $(FLOW_BUILD)/final.odb)
+$(FLOW_BUILD)/close.odb:        $(call stamp,flow/close.tcl $(SHIFT_SDC) $(FLOW_BUILD)/recover.odb)
 $(FLOW_BUILD)/eco_route.odb:    $(call stamp,flow/eco_route.tcl $(SHIFT_SDC) $(FLOW_BUILD)/close.odb $(KIT_STAMP))
 $(FLOW_BUILD)/eco.odb:          $(call stamp,flow/eco.tcl $(SHIFT_SDC) $(FLOW_BUILD)/eco_route.odb $(KIT_STAMP))
 
@@ -127,6 +128,12 @@ $(FLOW_BUILD)/reports/%_hold_buffers.rpt: $(call stamp,$(FLOW_BUILD)/%.odb flow/
 	  { tail -n 30 $(FLOW_BUILD)/logs/$*_hold_buffers.log; exit 1; }
 	@cat $@
 
+# Scan chain links in shift mode at FF: within a clock leaf, between leaves, at the ports, and padded.
+$(FLOW_BUILD)/reports/%_scan_links.rpt: $(call stamp,$(FLOW_BUILD)/%.odb flow/scan_links.tcl $(FLOW_SETTINGS) $(SHIFT_SDC))
+	REPORT_STAGE=$* $(PNR_CMD) flow/scan_links.tcl > $(FLOW_BUILD)/logs/$*_scan_links.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_scan_links.log; exit 1; }
+	@head -n 20 $@
+
 # CLOCK TREE, ONE CORNER A SESSION
 # A corner that fails loses its report, so that the three are made again.
 CLOCK_STAGE   ?= close
@@ -167,7 +174,8 @@ $(FLOW_BUILD)/reports/%_endpoint_slacks.txt: \
 	REPORT_STAGE=$* $(PNR_CMD) flow/endpoint_slacks.tcl > $(FLOW_BUILD)/logs/$*_endpoint_slacks.log 2>&1 || \
 	  { tail -n 30 $(FLOW_BUILD)/logs/$*_endpoint_slacks.log; exit 1; }
 
-path-classes: $(FLOW_BUILD)/reports/close_path_classes.rpt $(FLOW_BUILD)/reports/close_hold_buffers.rpt
+path-classes: $(FLOW_BUILD)/reports/close_path_classes.rpt $(FLOW_BUILD)/reports/close_hold_buffers.rpt \
+              $(FLOW_BUILD)/reports/close_scan_links.rpt
 path-classes-eco: $(FLOW_BUILD)/reports/close_updated_kit_path_classes.rpt $(FLOW_BUILD)/reports/eco_path_classes.rpt \
                   $(FLOW_BUILD)/reports/eco_hold_buffers.rpt
 
