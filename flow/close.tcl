@@ -1,16 +1,16 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage_modes final
+load_stage_modes recover
 
 set block [ord::get_db_block]
 set_routing_layers -signal $route_min-$route_max -clock $clock_min-$route_max
 set_global_routing_layer_adjustment $route_min-$route_max $route_adjustment
 
 # LAST VIOLATIONS
-# The final stage pads hold last, and its reroute can leave a few setup endpoints a few
-# picoseconds short (r17: one ingress valid register behind two hold buffers). They are
-# closed here on the routed wires by sizing and swaps alone, so that no hold buffer is
-# taken out and no cell moves, and hold is checked again on the result.
+# The reroutes of the final and recovery stages can leave a few endpoints a few picoseconds
+# short (r17: one ingress valid register behind two hold buffers). They are closed here on the
+# routed wires, setup by sizing and swaps alone so that no cell moves far, and hold is checked
+# again on the result.
 remove_fillers
 set before [snapshot_instances]
 

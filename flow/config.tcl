@@ -102,7 +102,7 @@ set place_seed         1
 set setup_margin       0.0          ;# ps
 
 # CLOCK TREE
-set stages_with_tree     {cts route final close eco_route eco}
+set stages_with_tree     {cts route final recover close eco_route eco}
 set macro_clock_pins     {clk wclk rclk}
 set cts_root_buffer      BUFx12_ASAP7_75t_R
 set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
@@ -130,6 +130,14 @@ set final_hold_margin    8.5        ;# ps, 5.4 + 3.1, in the final and close sta
 set close_setup_margin   10.5       ;# ps, 6.0 + 4.4, sizing on the routed wires after the last hold pass
 set final_slew_margin    10         ;# percent of the slew limits, repair on extracted wires
 set final_neighbourhood  1.0        ;# um round a changed cell whose nets are routed again
+
+# RECOVERY
+# A hold buffer is taken out, or given a smaller cell, only where its path keeps this much hold
+# slack beyond the buffer's own delay, in both modes at FF and SS. The reroute after the removals
+# read about 2 ps less hold than the removed delays foretold (r25), so the stage keeps that much
+# above the close stage's margin, and the close stage pads only what still misses.
+set recover_hold_margin  [expr {$final_hold_margin + 2.0}]  ;# ps
+set recover_setup_margin $close_setup_margin                ;# ps, no change takes setup below this
 
 # ECO
 # The kit update writes an updated copy of the platform and its list of banned cells.

@@ -246,13 +246,23 @@ proc unroute_around {changed neighbourhood} {
       }
     }
   }
+  # Clock nets keep their wires unless a cell of their own changed: a tree net routed again
+  # beside a shrunk hold buffer moved a slice's clock by 5.5 ps at FF (r25).
+  set own [dict create]
+  foreach inst $changed {
+    dict set own [$inst getName] 1
+  }
   set nets [dict create]
   dict for {name inst} $touched {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
       }
+      if {[$net getSigType] eq "CLOCK" && ![dict exists $own $name]} {
+        continue
+      }
+      dict set nets [$net getName] $net
     }
   }
   dict for {name net} $nets {
