@@ -106,14 +106,31 @@ set stages_with_tree     {cts route final recover close eco_route eco}
 set macro_clock_pins     {clk wclk rclk}
 set cts_root_buffer      BUFx12_ASAP7_75t_R
 set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-set macro_clock_buffer   BUFx8_ASAP7_75t_R
 set cts_cluster_size     24
 set cts_cluster_diameter 40         ;# um
 # ps, macro clock pin ahead of its input registers. The slices' inputs need the 50 ps hold
-# time of their view and have over 350 ps of setup to spare, so their clocks lead further.
-set macro_clock_lead     [dict create fakeram7_256x256 60.0 fakeregfile_128x64 25.0]
-set macro_clock_buffer_delay 30.0   ;# ps, the macro clock buffer at SS
-set macro_clock_reach    60.0       ;# um, from the macro clock pin to its tap
+# time of their view and have over 350 ps of setup to spare, so their clocks lead far. The
+# tables' write side is the tightest path class into a macro, and their inputs hold
+# without a lead, so their clocks lead only a little.
+set macro_clock_lead     [dict create fakeram7_256x256 85.0 fakeregfile_128x64 5.0]
+# ps, lead lost from the tree stage (late arrivals, estimated wires) to the routed layout
+# (midway arrivals, extracted wires): 3 to 17 ps on the slices, 11 to 19 ps on the tables.
+set macro_clock_lead_loss [dict create fakeram7_256x256 7.0 fakeregfile_128x64 15.0]
+# Macro clock buffers, slow to fast. The thresholds are mixed to keep the steps between
+# them near 10 ps at SS.
+set macro_clock_buffers  {BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_R
+                          BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                          BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL}
+set macro_clock_buffer_delay 75.0   ;# ps, the middle size at SS, before it is measured
+set macro_clock_stage_buffer BUFx8_ASAP7_75t_R
+set macro_clock_stage_delay 45.0    ;# ps, a branch stage at SS, before it is measured
+set macro_clock_stage_length 40.0   ;# um, farthest apart of branch stages
+set macro_clock_share    0.7        ;# least share of a macro's feeders below a tap that a branch may lead from
+set macro_clock_tolerance 5.0       ;# ps, a lead this near its aim is kept
+# ps at SS on the placement estimate. A size whose clock pin slew is above it is not chosen:
+# a table's pins reached 148 ps at SS after routing behind a BUFx4 (r25), where release 1.0's
+# BUFx8 gave 81 ps.
+set macro_clock_max_slew 60.0
 # ps, on the global routes. The final stage repairs hold again on extracted wires, and
 # detailed routing moved hold slack below 20 ps by -8.5 to +5.4 ps (r23), so a margin here
 # would only add buffers that the extracted wires may not need.
@@ -124,10 +141,11 @@ set hold_margin          0.0
 # moves the slack. In r23 the flow read setup at SS up to 6.0 ps and hold at FF up to 5.4 ps
 # above sign-off on endpoints within 20 ps of failing. The final stage's reroute took up to
 # 7.5 ps of setup from endpoints within 30 ps (r23), the close stage's up to 4.4 ps (r23), and
-# hold moved by -3.1 to +3.1 ps within 20 ps (1st to 99th percentile, r24).
-set final_setup_margin   13.5       ;# ps, 6.0 + 7.5
+# hold moved by -3.1 to +3.1 ps within 20 ps (1st to 99th percentile, r24). Setup repair also
+# aims at release 1.0's sign-off slack of +13.4 ps, so that a later release does not fall below it.
+set final_setup_margin   27.0       ;# ps, 13.4 + 6.0 + 7.5
 set final_hold_margin    8.5        ;# ps, 5.4 + 3.1, in the final and close stages
-set close_setup_margin   10.5       ;# ps, 6.0 + 4.4, sizing on the routed wires after the last hold pass
+set close_setup_margin   24.0       ;# ps, 13.4 + 6.0 + 4.4, sizing on the routed wires after the last hold pass
 set final_slew_margin    10         ;# percent of the slew limits, repair on extracted wires
 set final_neighbourhood  1.0        ;# um round a changed cell whose nets are routed again
 

@@ -10,10 +10,10 @@ estimate_parasitics -placement
 
 # MACRO CLOCK PINS
 # The macros leave the clock net while the tree is built. Each then gets a buffer of
-# its own, hung on the tree net that brings its clock pin about one buffer level
-# ahead of the registers that feed its inputs: the macro inputs gain that much hold
-# margin and the read path that much time. A macro clock pin loads as much as 50
-# flops, which is why it is not hung on a tree net directly.
+# its own, hung on a tree net and sized so that its clock pin leads the registers that
+# feed its inputs by the aim: the macro inputs gain that much hold margin and the read
+# path that much time. A macro clock pin loads as much as 50 flops, which is why it is
+# not hung on a tree net directly.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -58,25 +58,22 @@ proc is_repair_buffer {inst} {
   return [expr {![is_tree_buffer $inst] && ([string match BUF* $master] || [string match HB* $master])}]
 }
 
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # late rising arrival at a pin, in ps
 proc late_arrival {pin_name} {
   set time [get_property [get_pins $pin_name] arrival_max_rise]
   return [expr {[string is double -strict $time] ? $time : ""}]
 }
 
-# Mean clock arrival of the registers that feed a macro's inputs.
-proc feeder_arrival {inst} {
+proc mean_arrival {pins} {
   set times {}
-  set macro [get_cells [$inst getName]]
-  foreach feeder [get_fanin -to [get_pins -of_objects $macro -filter "direction == input"] -startpoints_only -only_cells] {
-    set name [get_full_name $feeder]
-    if {$name eq "" || $name eq [get_full_name $macro]} continue
-    set clock_pin [get_pins -quiet $name/CLK]
-    if {[llength $clock_pin]} {
-      set time [late_arrival [get_full_name $clock_pin]]
-      if {$time ne ""} {
-        lappend times $time
-      }
+  foreach pin $pins {
+    set time [late_arrival $pin]
+    if {$time ne ""} {
+      lappend times $time
     }
   }
   if {![llength $times]} {
@@ -85,10 +82,46 @@ proc feeder_arrival {inst} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Ungated tree nets and the late arrival at their driver's output. A net behind a
-# clock gate would gate the macro too.
-proc ungated {net root_net} {
-  while {$net ne $root_net} {
+# Registers that feed a macro's inputs.
+proc feeders_of {inst} {
+  set names {}
+  set macro [get_cells [$inst getName]]
+  foreach feeder [get_fanin -to [get_pins -of_objects $macro -filter "direction == input"] -startpoints_only -only_cells] {
+    set name [get_full_name $feeder]
+    if {$name ne "" && $name ne [get_full_name $macro] && [llength [get_pins -quiet $name/CLK]]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Tree nets above a clock net, through tree buffers and clock gates.
+proc nets_above {net} {
+  global nets_above
+  set name [$net getName]
+  if {![info exists nets_above($name)]} {
+    set nets [list $net]
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set input NULL
+      if {[is_tree_buffer $inst]} {
+        set input [$inst findITerm A]
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend nets {*}[nets_above [$input getNet]]
+      }
+    }
+    set nets_above($name) $nets
+  }
+  return $nets_above($name)
+}
+
+# A net behind a clock gate would gate the macro too.
+proc ungated {net port_net} {
+  while {$net ne $port_net} {
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
       return 0
@@ -98,90 +131,329 @@ proc ungated {net root_net} {
   return 1
 }
 
-proc tree_taps {root_net} {
-  set taps {}
-  foreach net [[ord::get_db_block] getNets] {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]] || ![ungated $net $root_net]} {
-      continue
+# TAPS
+# A macro clock is best tapped where the clock of its feeders runs: on an ungated net
+# above the given share of them. The estimate of that path errs for the macro as for
+# its feeders, and the part they share is left out of the derates of their checks.
+# Such a tap may lie far off, and a branch of stages then leads from it. Other taps
+# are taken only with a pin near the clock pin. Long wires and branches hung on other
+# nets delayed the registers below them against the rest (20 ps below a level-5 net
+# that carried four macro buffers), which cost hold buffers and setup on the ports.
+proc candidate_taps {macro tree_nets} {
+  global macro_clock_share macro_clock_stage_length
+  set block [ord::get_db_block]
+  set counts [dict create]
+  foreach name [dict get $macro feeders] {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach above [nets_above $net] {
+      dict incr counts [$above getName]
     }
-    set time [late_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    if {$time ne ""} {
-      lassign [[$driver getInst] getLocation] x y
-      lappend taps [list $net $time $x $y]
+  }
+  set taps {}
+  foreach net $tree_nets {
+    set count [expr {[dict exists $counts [$net getName]] ? [dict get $counts [$net getName]] : 0}]
+    set share [expr {double($count) / [llength [dict get $macro feeders]]}]
+    lassign [nearest_pin $macro $net] head distance
+    if {$share >= $macro_clock_share || $distance <= $macro_clock_stage_length} {
+      lappend taps [list $net $share [expr {$share >= $macro_clock_share}] $head $distance]
     }
   }
   return $taps
 }
 
-set root_net [[$block findBTerm $scan_core_clock] getNet]
-estimate_parasitics -placement
-set taps [tree_taps $root_net]
-if {[llength $taps] == 0} {
-  error "no ungated tree buffer found on $scan_core_clock"
+# Ungated nets driven by tree buffers
+proc tree_nets {port_net} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [is_tree_buffer [$driver getInst]] && [ungated $net $port_net]} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
-# The tap is the tree net, within reach of the pin, whose arrival plus the macro
-# buffer's delay comes nearest to the feeders' mean less the lead. The first pass
-# takes a nominal buffer delay, the second the delay that the first one measured.
-# A tap that leaves the macro later than aimed costs twice, because the macro
-# inputs need hold margin more than the write path needs time.
-proc best_tap {taps x y target} {
-  global dbu macro_clock_reach
+# A branch runs from the tap net's pin nearest the macro to the macro clock buffer,
+# which stands at the clock pin. Without stages the buffer hangs on the tap net, which
+# only a near pin allows. Stages start at that pin, so that the tap net only gains a
+# pin there, and are spaced evenly. Stages farther apart than the stage length were
+# timed faster after routing than estimated (40 ps over two stages 80 um apart).
+proc least_stages {distance} {
+  global macro_clock_stage_length
+  if {$distance <= $macro_clock_stage_length} {
+    return 0
+  }
+  return [expr {int(ceil($distance / $macro_clock_stage_length))}]
+}
+
+# pin of a net nearest the macro clock pin, and the distance in um
+proc nearest_pin {macro net} {
+  global dbu
+  lassign [dict get $macro pin] pin_x pin_y
+  set nearest [list NULL 1e9]
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] placed x y
+    if {!$placed || [string match macro_clock_* [[$iterm getInst] getName]]} continue
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance < [lindex $nearest 1]} {
+      set nearest [list $iterm $distance]
+    }
+  }
+  return $nearest
+}
+
+proc build_branch {macro tap head stages} {
+  global macro_clock_stage_buffer tap_users
+  if {[dict get $macro tap] ne ""} {
+    dict incr tap_users [[dict get $macro tap] getName] -1
+  }
+  dict incr tap_users [$tap getName]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $macro_clock_stage_buffer]
+  set input [[dict get $macro buffer] findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  foreach inst [dict get $macro stage_insts] {
+    odb::dbInst_destroy $inst
+  }
+  foreach net [dict get $macro stage_nets] {
+    odb::dbNet_destroy $net
+  }
+  lassign [$head getAvgXY] found head_x head_y
+  lassign [dict get $macro pin] pin_x pin_y
+  set net $tap
+  set insts {}
+  set nets {}
+  for {set index 0} {$index < $stages} {incr index} {
+    set name "[dict get $macro name]_stage$index"
+    set stage [odb::dbInst_create $block $master $name]
+    [$stage findITerm A] connect $net
+    set net [odb::dbNet_create $block $name]
+    [$stage findITerm Y] connect $net
+    set fraction [expr {double($index) / $stages}]
+    $stage setLocation [expr {int($head_x + $fraction * ($pin_x - $head_x))}] \
+      [expr {int($head_y + $fraction * ($pin_y - $head_y))}]
+    $stage setPlacementStatus PLACED
+    lappend insts $stage
+    lappend nets $net
+  }
+  $input connect $net
+  dict set macro tap $tap
+  dict set macro tap_pin [pin_name $head]
+  dict set macro stages $stages
+  dict set macro stage_insts $insts
+  dict set macro stage_nets $nets
+  return $macro
+}
+
+proc clock_pin_arrival {macro} {
+  set latest ""
+  foreach iterm [dict get $macro iterms] {
+    set time [late_arrival [pin_name $iterm]]
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
+# worst rising slew at the macro's clock pins, in ps
+proc clock_pin_slew {macro} {
+  set worst 0.0
+  foreach iterm [dict get $macro iterms] {
+    set slew [get_property [get_pins [pin_name $iterm]] slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc measure {macro} {
+  dict set macro feeder_time [mean_arrival [lmap name [dict get $macro feeders] {string cat $name /CLK}]]
+  dict set macro lead [expr {[dict get $macro feeder_time] - [clock_pin_arrival $macro]}]
+  return $macro
+}
+
+proc key_before {key other} {
+  foreach value $key value_other $other {
+    if {$value < $value_other} {
+      return 1
+    }
+    if {$value > $value_other} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Tap, stage count and buffer size are judged by the lead they are expected to give.
+# On the present branch the lead of each size is measured, since a buffer on the tap
+# net delays the feeders below it too. Elsewhere the buffer takes the delay measured
+# for its size, and each stage the stage delay measured. Any choice within the
+# tolerance of the aim will do, and among those the fewest stages win, then the tap
+# with the fewest other macros on it, then the tap that shares most of the feeders'
+# path. Outside the tolerance a change of tap or stage count must gain more than the
+# tolerance, because its delay is estimated.
+proc best_choice {macro} {
+  global macro_clock_tolerance tap_users
   set best ""
-  set best_error 1e30
-  foreach tap $taps {
-    lassign $tap net time tap_x tap_y
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance > $macro_clock_reach * $dbu} continue
-    set late [expr {$time > $target ? 2.0 : 1.0}]
-    set error [expr {$late * abs($time - $target) + 0.05 * $distance / $dbu}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best [list $net $time]
+  set best_key {}
+  foreach candidate [dict get $macro taps] {
+    lassign $candidate tap share shared head distance
+    set tap_time [late_arrival [pin_name $head]]
+    if {$tap_time eq ""} continue
+    set least [least_stages $distance]
+    set others [expr {[dict exists $tap_users [$tap getName]] ? [dict get $tap_users [$tap getName]] : 0}]
+    if {$tap eq [dict get $macro tap]} {
+      incr others -1
+    }
+    for {set count $least} {$count <= ($shared ? $least + 6 : 0)} {incr count} {
+      set present [expr {$tap eq [dict get $macro tap] && $count == [dict get $macro stages]}]
+      dict for {size delay} [dict get $macro delays] {
+        if {$present && [dict exists $macro leads $size]} {
+          set lead [dict get $macro leads $size]
+        } else {
+          set lead [expr {[dict get $macro feeder_time] - $tap_time - $count * [dict get $macro stage_delay] - $delay}]
+        }
+        set error [expr {abs($lead - [dict get $macro aim])}]
+        if {$error <= $macro_clock_tolerance} {
+          set key [list 0 $count $others [expr {-$share * $tap_time}]]
+        } else {
+          set moved [expr {$tap ne [dict get $macro tap] || $count != [dict get $macro stages]}]
+          set key [list 1 [expr {$error + ($moved ? $macro_clock_tolerance : 0.0)}] $count]
+        }
+        if {$best eq "" || [key_before $key $best_key]} {
+          set best_key $key
+          set best [list $tap $head $count $size]
+        }
+      }
     }
   }
   return $best
 }
 
-set buffer_master [$db findMaster $macro_clock_buffer]
-set macro_taps {}
+# FIRST BRANCHES
+# The aim is set for the routed layout, so the loss to routing is added here. The first
+# pass takes the middle size and the stage delay at their nominal values.
+set port_net [[$block findBTerm $scan_core_clock] getNet]
+set tree_nets [tree_nets $port_net]
+if {![llength $tree_nets]} {
+  error "no ungated tree buffer found on $scan_core_clock"
+}
+set tap_users [dict create]
+set buffer_sizes $macro_clock_buffers
+set first_size [lindex $buffer_sizes [expr {[llength $buffer_sizes] / 2}]]
+estimate_parasitics -placement
+set macros {}
 foreach {inst iterms} $macro_clocks {
   lassign [[lindex $iterms 0] getAvgXY] found x y
-  set feeders [feeder_arrival $inst]
-  set lead [dict get $macro_clock_lead [[$inst getMaster] getName]]
-  set target [expr {$feeders eq "" ? 0.0 : $feeders - $lead - $macro_clock_buffer_delay}]
-  set tap [best_tap $taps $x $y $target]
-  if {$tap eq ""} {
-    error "no ungated clock net within $macro_clock_reach um of [$inst getName]"
+  set feeders [feeders_of $inst]
+  if {![llength $feeders]} {
+    error "no register feeds [$inst getName]"
   }
+  set master [[$inst getMaster] getName]
   set name "macro_clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set macro [dict create inst $inst name $name iterms $iterms feeders $feeders pin [list $x $y] \
+    aim [expr {[dict get $macro_clock_lead $master] + [dict get $macro_clock_lead_loss $master]}] \
+    tap "" stages 0 stage_insts {} stage_nets {} stage_delay $macro_clock_stage_delay \
+    delays [dict create $first_size $macro_clock_buffer_delay]]
+  dict set macro taps [candidate_taps $macro $tree_nets]
+  set macro [measure $macro]
+  lassign [best_choice $macro] tap head stages size
+
+  set buffer [odb::dbInst_create $block [$db findMaster $size] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
-  [$buffer findITerm A] connect [lindex $tap 0]
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  lappend macro_taps [list [$inst getName] $buffer $feeders $x $y $lead]
+  dict set macro buffer $buffer
+  lappend macros [build_branch $macro $tap $head $stages]
+}
+# Stages that land on a macro move off it here, so that the passes time them where they stay.
+detailed_placement
+
+# MEASURED BRANCHES
+# Each pass times the macros whose lead is off its aim with every buffer size on their
+# present branches, then sets the tap, stage count and size that the measured delays
+# favour. A macro whose best choice is the present one is left as it is.
+for {set pass 1} {$pass <= 6} {incr pass} {
+  estimate_parasitics -placement
+  set off {}
+  set kept {}
+  foreach macro $macros {
+    set macro [measure $macro]
+    dict set macro size [[[dict get $macro buffer] getMaster] getName]
+    if {abs([dict get $macro lead] - [dict get $macro aim]) > $macro_clock_tolerance && ![dict exists $macro settled]} {
+      dict set macro delays [dict create]
+      dict set macro leads [dict create]
+      if {[dict get $macro stages] > 0} {
+        set buffer_input [late_arrival "[[dict get $macro buffer] getName]/A"]
+        set tap_time [late_arrival [dict get $macro tap_pin]]
+        dict set macro stage_delay [expr {($buffer_input - $tap_time) / [dict get $macro stages]}]
+      }
+      lappend off $macro
+    } else {
+      lappend kept $macro
+    }
+  }
+  puts "macro clock pass $pass: [llength $off] of [llength $macros] macros to time again"
+  if {![llength $off]} {
+    break
+  }
+
+  foreach size $buffer_sizes {
+    set master [$db findMaster $size]
+    foreach macro $off {
+      [dict get $macro buffer] swapMaster $master
+    }
+    estimate_parasitics -placement
+    set timed {}
+    foreach macro $off {
+      set buffer_input [late_arrival "[[dict get $macro buffer] getName]/A"]
+      set pin_time [clock_pin_arrival $macro]
+      if {$buffer_input ne "" && $pin_time ne "" && [clock_pin_slew $macro] <= $macro_clock_max_slew} {
+        dict set macro delays $size [expr {$pin_time - $buffer_input}]
+        dict set macro leads $size [dict get [measure $macro] lead]
+      }
+      lappend timed $macro
+    }
+    set off $timed
+  }
+
+  set macros $kept
+  foreach macro $off {
+    # every size broke the slew bound: the last and strongest stays
+    if {[dict size [dict get $macro delays]] == 0} {
+      dict set macro settled 1
+      lappend macros $macro
+      continue
+    }
+    lassign [best_choice $macro] tap head stages size
+    if {$tap eq [dict get $macro tap] && $stages == [dict get $macro stages] && $size eq [dict get $macro size]} {
+      dict set macro settled 1
+    } elseif {$tap ne [dict get $macro tap] || $stages != [dict get $macro stages]} {
+      set macro [build_branch $macro $tap $head $stages]
+    }
+    [dict get $macro buffer] swapMaster [$db findMaster $size]
+    lappend macros $macro
+  }
+  detailed_placement
 }
 
+set macro_taps {}
 estimate_parasitics -placement
-foreach entry $macro_taps {
-  lassign $entry name buffer feeders x y lead
-  if {$feeders eq ""} continue
-  set input_time [late_arrival "[$buffer getName]/A"]
-  set output_time [late_arrival "[$buffer getName]/Y"]
-  set target [expr {$feeders - $lead - ($output_time - $input_time)}]
-  set tap [best_tap $taps $x $y $target]
-  set input [$buffer findITerm A]
-  if {[lindex $tap 0] ne [$input getNet]} {
-    $input disconnect
-    $input connect [lindex $tap 0]
-  }
+foreach macro $macros {
+  set macro [measure $macro]
+  lappend macro_taps [list [[dict get $macro inst] getName] [dict get $macro buffer] [dict get $macro feeder_time] \
+    [dict get $macro tap] [dict get $macro stages]]
 }
+set macro_taps [lsort -index 0 $macro_taps]
 global_connect
 detailed_placement
 
@@ -202,12 +474,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $build_dir/reports/cts_skew.rpt
 set report [open $build_dir/reports/cts_skew.rpt a]
-puts $report "\nmacro clock pin, tap net, feeders' late arrival (ps), macro pin late arrival (ps)"
+puts $report "\nmacro clock pin, tap net, stages, buffer, feeders' late arrival (ps), macro pin late arrival (ps), lead (ps)"
 foreach entry $macro_taps {
-  lassign $entry name buffer feeders
+  lassign $entry name buffer feeders tap stages
   set pins [lmap pin $macro_clock_pins {expr {[llength [get_pins -quiet $name/$pin]] ? "$name/$pin" : [continue]}}]
-  puts $report [format "%-45s %-28s %7s %7.1f" $name [[[$buffer findITerm A] getNet] getName] \
-    [expr {$feeders eq "" ? "-" : [format %.1f $feeders]}] [late_arrival [lindex $pins 0]]]
+  set pin_time [late_arrival [lindex $pins 0]]
+  puts $report [format "%-45s %-22s %2d %-22s %7.1f %7.1f %6.1f" $name [$tap getName] $stages \
+    [[$buffer getMaster] getName] $feeders $pin_time [expr {$feeders - $pin_time}]]
 }
 close $report
 

@@ -134,6 +134,32 @@ $(FLOW_BUILD)/reports/%_scan_links.rpt: $(call stamp,$(FLOW_BUILD)/%.odb flow/sc
 	  { tail -n 30 $(FLOW_BUILD)/logs/$*_scan_links.log; exit 1; }
 	@head -n 20 $@
 
+# MACRO CLOCK LEAD, ONE CORNER A SESSION
+# The fast report scales its aim by the slow report's mean latency, so it follows it.
+.PHONY: macro-lead macro-lead-eco macro-lead-selftest
+$(FLOW_BUILD)/reports/%_macro_lead_slow.rpt: $(call stamp,$(FLOW_BUILD)/%.odb flow/macro_lead.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+	REPORT_STAGE=$* REPORT_CORNER=slow $(PNR_CMD) flow/macro_lead.tcl > $(FLOW_BUILD)/logs/$*_macro_lead_slow.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_macro_lead_slow.log; exit 1; }
+	@cat $@
+$(FLOW_BUILD)/reports/%_macro_lead_fast.rpt: $(FLOW_BUILD)/reports/%_macro_lead_slow.rpt
+	REPORT_STAGE=$* REPORT_CORNER=fast $(PNR_CMD) flow/macro_lead.tcl > $(FLOW_BUILD)/logs/$*_macro_lead_fast.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_macro_lead_fast.log; exit 1; }
+	@cat $@
+macro-lead: $(FLOW_BUILD)/reports/close_macro_lead_fast.rpt
+macro-lead-eco: $(FLOW_BUILD)/reports/eco_macro_lead_fast.rpt
+
+# The report must reject a database without macros and one whose first slice lost its clock.
+macro-lead-selftest: $(FLOW_BUILD)/close.odb
+	@for kind in no_macro loose_clock; do \
+	  folder=$(FLOW_BUILD)/lead_selftest_$$kind; rm -rf $$folder; mkdir -p $$folder/reports; \
+	  BROKEN_KIND=$$kind BROKEN_SOURCE=$(FLOW_BUILD)/close.odb BROKEN_TARGET=$$folder/close.odb \
+	    $(PNR_CMD) tests/cases/macro_lead_broken.tcl > $$folder/broken.log 2>&1 || { tail -n 20 $$folder/broken.log; exit 1; }; \
+	  if FLOW_BUILD=$$folder REPORT_STAGE=close REPORT_CORNER=slow $(PNR_CMD) flow/macro_lead.tcl > $$folder/lead.log 2>&1; then \
+	    echo "macro lead report passed a database with $$kind"; exit 1; \
+	  fi; \
+	  grep -m1 -i error $$folder/lead.log; echo "macro lead report rejects a database with $$kind"; \
+	done
+
 # CLOCK TREE, ONE CORNER A SESSION
 # A corner that fails loses its report, so that the three are made again.
 CLOCK_STAGE   ?= close
@@ -175,9 +201,10 @@ $(FLOW_BUILD)/reports/%_endpoint_slacks.txt: \
 	  { tail -n 30 $(FLOW_BUILD)/logs/$*_endpoint_slacks.log; exit 1; }
 
 path-classes: $(FLOW_BUILD)/reports/close_path_classes.rpt $(FLOW_BUILD)/reports/close_hold_buffers.rpt \
-              $(FLOW_BUILD)/reports/close_scan_links.rpt
+              $(FLOW_BUILD)/reports/close_scan_links.rpt $(FLOW_BUILD)/reports/close_macro_lead_fast.rpt
 path-classes-eco: $(FLOW_BUILD)/reports/close_updated_kit_path_classes.rpt $(FLOW_BUILD)/reports/eco_path_classes.rpt \
-                  $(FLOW_BUILD)/reports/eco_hold_buffers.rpt
+                  $(FLOW_BUILD)/reports/eco_hold_buffers.rpt $(FLOW_BUILD)/reports/eco_scan_links.rpt \
+                  $(FLOW_BUILD)/reports/eco_macro_lead_fast.rpt
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) $(STAMP_DIR)/$(FLOW_BUILD)
