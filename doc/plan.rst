@@ -432,7 +432,10 @@ All flip-flops except those of the two reset synchronizers are scanned. Chains 0
 ``clk`` and chain 7 on ``apb_pclk``, so no chain changes clock, and no chain ends on the first stage
 of a synchronizer. In ``scan_mode`` the reset synchronizers are bypassed and the reset pins control
 the resets directly. Flip-flops are swapped to scan flip-flops after floorplanning and stitched by
-location after global placement. By the estimate the seven ``clk`` chains hold about 1,770
+location after global placement. Once the clock tree is built, each chain is ordered again along
+the tree: it takes each subtree whole, subtrees in order of clock arrival and flops within a leaf
+nearest first. A link between leaves then mostly joins two leaves whose clock paths part late, so
+on-chip variation acts only on their last levels. By the estimate the seven ``clk`` chains hold about 1,770
 flip-flops each, and chain 7 about 90.
 
 Floorplan
@@ -486,12 +489,15 @@ of a port register's arrival from the mean, which must stay within 5% of the per
 port registers sit at opposite edges of the die, so the tree is balanced across the whole die and
 not only within each region.
 
-* Each macro's clock pin is driven one tree level above the leaf of its input registers, about
-  25 ps earlier. The macros need 50 ps of hold on each input (55 ps with the typical-view derate),
-  and a scan flip-flop at FF gives about 40 ps. The early macro clock covers most of the 15 to 27 ps
-  shortfall, and the channels keep room for the hold buffers that remain.
-* The same offset gives the SRAM read path 25 ps more and the slice input register to macro path
-  25 ps less. That path runs from a register next to the macro, so it has room.
+* Each macro's clock pin has a branch of its own, taken from a tree net above most of the
+  registers that feed its inputs. The slices need 50 ps of hold on each input (55 ps with the
+  typical-view derate), and a scan flip-flop at FF gives about 40 ps, so a slice's clock leads its
+  input registers by 85 ps at SS, about 45 ps at FF. The tables' inputs hold without a lead, so
+  theirs leads by 5 ps. The branch's buffer size is chosen from the lead measured on the placed
+  tree, with no size that gives the clock pin more than 60 ps of slew at SS.
+* The lead gives the SRAM read path 85 ps more and the slice input register to macro path 85 ps
+  less. That path runs from a register next to the macro and kept over 330 ps of setup, so it has
+  room. In r25 no macro input needed a hold buffer.
 * Clock gates are placed at the leaf level next to their register groups, so gated and ungated
   registers see the same insertion delay.
 * ``apb_pclk`` has a small separate tree in the south.
@@ -746,6 +752,29 @@ total                                               2.5%       17.5 mV
 The block is flat and its mesh is fed at the bumps, so the whole 2.5% belongs to this level. A chip
 grid between the bumps and this mesh would add further drop and must take its share from this
 budget.
+
+Flow margins and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's margins cover what its own timing can miss, measured on whole layouts rather than
+estimated.
+
+* Against sign-off on the same database, the flow read setup at SS up to 6.0 ps and hold at FF up
+  to 5.4 ps too high on endpoints within 20 ps of failing (r23). Both tools take the same
+  reference register for the port budgets once the SDC is read on extracted wires.
+* A reroute after a repair moves slack. The final stage's reroute took up to 7.5 ps of setup, the
+  close stage's up to 4.4 ps, and hold moved by 3.1 ps either way at the 1st and 99th percentiles
+  (r23, r24).
+* Hold is repaired on routed wires only, to 8.5 ps (5.4 + 3.1), and only where it misses.
+* Setup repair aims at 27 ps in the final stage and 24 ps in the close stage: release 1.0's
+  sign-off slack of 13.4 ps plus the two differences above.
+* A recovery stage after the final stage takes out or shrinks hold buffers whose paths keep more
+  than the margin plus 2 ps, the shift that its own reroute showed (r25).
+
+The hold buffers that remain pad the ingress inputs. Their minimum input delay of 0 ps counts from
+the reference register's early clock arrival, while the input registers capture on their late
+arrival behind the ingress clock gates, about 20 ps later at FF, so each input needs three or four
+buffers.
 
 ECO margin
 ~~~~~~~~~~

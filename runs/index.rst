@@ -239,3 +239,33 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - 0
      - 10,025 (ECO 10,772)
      - :doc:`r22_release`
+   * - r23
+     - r21's placement, constraints read after extraction
+     - close; sign-off slack only
+     - +11.8; sign-off +9.5
+     - 0
+     - +10.3; sign-off +10.2
+     - 0
+     - 0
+     - not recorded
+     - :doc:`r23_flow_against_signoff`
+   * - r24
+     - r21's placement
+     - close and ECO
+     - +21.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - not recorded
+     - :doc:`r24_hold_where_it_misses`
+   * - r25
+     - r21's placement, four trials
+     - close and ECO; sign-off slack only
+     - +15.2 to +40.6; sign-off +23.7 to +56.7
+     - 0
+     - +7.9 to +8.6; sign-off +4.2 to +4.9
+     - 0
+     - 0
+     - not recorded
+     - :doc:`r25_hold_buffer_recovery`
