@@ -227,8 +227,9 @@ proc build_branch {macro tap head stages} {
   set insts {}
   set nets {}
   for {set index 0} {$index < $stages} {incr index} {
+    # a net and a cell of one name stop the netlist readers
     set name "[dict get $macro name]_stage$index"
-    set stage [odb::dbInst_create $block $master $name]
+    set stage [odb::dbInst_create $block $master ${name}_buffer]
     [$stage findITerm A] connect $net
     set net [odb::dbNet_create $block $name]
     [$stage findITerm Y] connect $net
