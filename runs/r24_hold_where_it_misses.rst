@@ -11,6 +11,41 @@ padding of endpoints that met the margin, most of them after the swap of the SLV
 flip-flops had moved the gated branches by about 2 ps. Repeating the ECO's first hold pass with
 padding of missed endpoints only gave no buffer.
 
+Register to register
+--------------------
+
+The class held 894 buffers in r21's frozen build and 1,297 in its ECO. ``flow/hold_buffers.tcl``
+now splits each class by source and destination unit. The largest pairs, read on r21's databases
+at FF in functional mode (medians):
+
+=====================================  =====  =====  ============  ===============
+launch to capture                      close  ECO    skew (ps)     unpadded slack
+=====================================  =====  =====  ============  ===============
+u_rdxbar to g_egress[*].u_reseq        354    659    44.2 / 45.0   17.5 / 17.4
+u_ingress1 input to skid registers     169    205    30.5 / 33.1   18.2 / 19.5
+u_ingress0 input to skid registers     143    169    29.8 / 34.9   18.1 / 17.5
+u_ingress0 to g_slice[*].u_slice       77     89     41.9 / 44.8   25.4 / 22.5
+=====================================  =====  =====  ============  ===============
+
+Each is a single-cycle copy between registers (clock-to-output, one inverter and a short wire, 54
+to 72 ps at FF) that crosses between clock branches. The read crossbar's capture registers sit on
+ungated leaves, and each resequencer entry captures behind its own clock gate and two buffer
+levels, so half the skew is the tree (21 ps) and half is the 5% derate on 180 to 220 ps of latency
+that the two paths do not share. The ingress input and skid gates hang on different leaves. These
+causes lie in the clock tree, but none of the paths missed the 8 ps margin without its buffers:
+their unpadded slack was 17 to 25 ps, and the buffers were the repair's own padding. With padding
+of missed endpoints only the class fell to 7 buffers here and to one in r26.
+
+The ECO added 403 of its 606 new buffers to this class, and none of its hold passes found a
+violation. Repeating its first hold pass on r21's close database with one change at a time gave
+86 buffers on the unchanged layout, 83 with the new capacitance alone, 196 with the 32 SLVT clock
+gates swapped to LVT (gate delay 14.0 to 16.4 ps), 315 with the 12,600 flip-flop swaps and 490
+with every banned cell, as in the ECO. The swaps moved the gated capture branches about 2 ps later,
+which put endpoints that the frozen build had padded to just above the repair's own target back
+under it. The ECO's reroute also rerouted the clock root net, whose resistance rose from 2,809 to
+4,155 ohm, and branch 2_0 then ran about 10 ps ahead of 2_1 and 2_2 (97 buffers in the eco
+stage). Reroutes now keep clock nets' wires (r25).
+
 Change
 ------
 
