@@ -195,6 +195,18 @@ reroute-shift: $(FLOW_BUILD)/close.odb
 	python3 scripts/slack_shift.py $(FLOW_BUILD)/reports/final_repaired_slacks.txt $(FLOW_BUILD)/reports/final_rerouted_slacks.txt --window 30
 	python3 scripts/slack_shift.py $(FLOW_BUILD)/reports/close_repaired_slacks.txt $(FLOW_BUILD)/reports/close_rerouted_slacks.txt --window 30
 
+# The port budgets read the router's own way and as the stages read them (flow/port_budgets.tcl),
+# the second against the last sign-off run.
+.PHONY: port-budgets
+port-budgets: $(FLOW_BUILD)/reports/close_port_budgets_slacks.txt
+	python3 scripts/flow_vs_signoff.py $< $(SIGNOFF_TIMING)
+
+$(FLOW_BUILD)/reports/%_port_budgets_slacks.txt: \
+    $(call stamp,$(FLOW_BUILD)/%.odb flow/port_budgets.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(SHIFT_SDC))
+	REPORT_STAGE=$* $(PNR_CMD) flow/port_budgets.tcl > $(FLOW_BUILD)/logs/$*_port_budgets.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_port_budgets.log; exit 1; }
+	@grep -E "^(router|reference|sign-off)" $(FLOW_BUILD)/logs/$*_port_budgets.log
+
 $(FLOW_BUILD)/reports/%_endpoint_slacks.txt: \
     $(call stamp,$(FLOW_BUILD)/%.odb flow/endpoint_slacks.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(SHIFT_SDC))
 	REPORT_STAGE=$* $(PNR_CMD) flow/endpoint_slacks.tcl > $(FLOW_BUILD)/logs/$*_endpoint_slacks.log 2>&1 || \

@@ -100,6 +100,85 @@ proc read_banned_cells {} {
   return $patterns
 }
 
+# PORT BUDGETS AS SIGN-OFF READS THEM
+# The port budgets count from the clock arrival at one reference register (-reference_pin), the
+# register nearest the mean arrival. For an output delay the router's timer takes that
+# register's early arrival for setup, with reconvergence credit, and its late arrival for hold,
+# which put the egress outputs 41 to 49 ps below sign-off at SS and 14 to 15 ps at FF (r23). On
+# one database (r26) sign-off's slacks were met by the late arrival at SS with the same credit for
+# setup, and by the early arrival at FF without credit for hold.
+#
+# The stages therefore rewrite each output delay that names a reference register while the SDC
+# is read. The -max delay, judged at SS, keeps the register and drops its clock window at the
+# slow corner (late less early arrival). The -min delay, judged at FF, becomes a plain delay less
+# the register's early arrival at the fast corner, since a plain output delay counts from the
+# clock's edge at the port. So the flow's setup at FF and hold at SS on the outputs read
+# optimistic; neither binds there. With one corner loaded, that corner serves for both.
+#
+# The register stays the SDC's, chosen with both corners loaded, although sign-off, one corner a
+# session, picks the nearest one at each corner. The timer keeps one reference register per port:
+# with a register of each corner on the inputs, the final stage read a worst hold of -69.8 ps on
+# routed wires whose route stage had met it (r26). On the outputs the register's place in the
+# tree sets the reconvergence credit, and the slow corner's nearest register by the flow's own
+# wires put the egress setup 7.8 ps below sign-off, which had picked another (r26).
+# The hand-off views keep the SDC's own form and set port_budgets_as_signoff to 0.
+set port_budgets_as_signoff 1
+
+proc reference_window {clock pin scene} {
+  set head "($clock ^) r "
+  if {$scene eq ""} {
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+  } else {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  }
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "no rising $clock arrival at [get_full_name $pin] in scene '$scene':\n$text"
+  }
+  return [list $early $late]
+}
+
+# The scene that judges a side, or "" with one corner loaded.
+proc budget_scene {side} {
+  set scene [expr {$side eq "max" ? "slow" : "fast"}]
+  set scenes [lmap item [sta::scenes] { $item name }]
+  return [expr {$scene in $scenes ? $scene : ""}]
+}
+
+proc output_delay_as_signoff {args} {
+  set at [lsearch -exact $args -reference_pin]
+  if {!$::port_budgets_as_signoff || $at < 0} {
+    return [uplevel 1 [list ::router_set_output_delay {*}$args]]
+  }
+  set clock_at [lsearch -exact $args -clock]
+  set max_at [lsearch -exact $args -max]
+  set min_at [lsearch -exact $args -min]
+  if {$clock_at < 0 || ($max_at < 0) == ($min_at < 0)} {
+    error "set_output_delay with a reference register needs -clock and one of -max and -min: $args"
+  }
+  set side_at [expr {$max_at >= 0 ? $max_at : $min_at}]
+  set delay [lindex $args $side_at+1]
+  if {![string is double -strict $delay]} {
+    error "set_output_delay: no delay after [lindex $args $side_at] in: $args"
+  }
+  set clock [get_name [get_clocks [lindex $args $clock_at+1]]]
+  set pin [lindex $args $at+1]
+  if {$max_at >= 0} {
+    lassign [reference_window $clock $pin [budget_scene max]] early late
+    set words [lreplace $args $side_at+1 $side_at+1 [expr {$delay - ($late - $early)}]]
+  } else {
+    lassign [reference_window $clock $pin [budget_scene min]] early late
+    set words [lreplace $args $side_at+1 $side_at+1 [expr {$delay - $early}]]
+    set words [lreplace $words $at $at+1]
+  }
+  return [uplevel 1 [list ::router_set_output_delay {*}$words]]
+}
+
+if {[info commands ::router_set_output_delay] eq ""} {
+  rename ::set_output_delay ::router_set_output_delay
+  rename ::output_delay_as_signoff ::set_output_delay
+}
+
 # STAGES
 # Behind the clock tree the port delays count from the mean clock arrival at the
 # registers, which the SDC's budget procedure finds only once this flag is set.

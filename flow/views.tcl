@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
+# The views' SDC keeps the constraints' own form of the port delays, with their reference register.
+set port_budgets_as_signoff 0
 
 set stage     [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "close"}]
 set part      [expr {[info exists ::env(VIEW_PART)] ? $::env(VIEW_PART) : "lef"}]
