@@ -269,3 +269,13 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - 0
      - not recorded
      - :doc:`r25_hold_buffer_recovery`
+   * - r26
+     - base: 074a00c, clean clone; A to D from its placement
+     - close; sign-off slack only for A to D
+     - base +30.8 flow; A to D sign-off +37.4 to +42.3
+     - 0
+     - base +8.5 flow; A to D sign-off +4.5 to +7.5
+     - 0
+     - 0
+     - not recorded
+     - :doc:`r26_port_budgets`
