@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
+# The views are read as a chip's timer reads them, without the stages' rewrite of the port budgets.
+set port_budgets_as_signoff 0
 
 set stage     [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "close"}]
 set views_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views/$stage"}]
