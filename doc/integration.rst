@@ -10,6 +10,12 @@ Two builds are handed over. The frozen build is the layout signed off with the i
 ECO build is the same layout after the kit update (below), signed off at the same limits with the
 updated kit. A chip that uses the updated kit takes the ECO build's views.
 
+Release 1.1 takes the place of release 1.0 without a change at the chip's level of floorplan: its
+outline, pins and pin order, macros, supply shapes and LEF view are those of 1.0, compared with a
+build of 1.0 from its own commit (``make release-compare``). Its netlist, clock tree, hold buffers
+and scan chain order are new, so the chip takes all of 1.1's other views together, and test
+patterns come from 1.1's netlist and chain order.
+
 Views
 -----
 
@@ -62,9 +68,9 @@ clock           ``func``        ``shift``       notes
 * The block contains its clock trees. Port budgets count from the mean clock arrival at the
   block's registers, so the chip must deliver ``clk`` to the pin early by the block's insertion
   delay. The Liberty views give it as the clock tree path of ``clk``. At the smallest input slew
-  the frozen build's is 273 to 382 ps at SS and 145 to 216 ps at FF, and the ECO build's 298 to
-  424 ps at SS and 159 to 240 ps at FF (views of r21). The ECO's tree is slower because its clock
-  gates moved from SLVT to LVT.
+  the frozen build's is 255 to 386 ps at SS and 144 to 214 ps at FF, and the ECO build's 261 to
+  406 ps at SS and 147 to 223 ps at FF (views of release 1.1, r27). The ECO's tree is slower
+  because its clock gates moved from SLVT to LVT.
 * No port runs on a divided or derived clock.
 
 Resets
@@ -143,8 +149,8 @@ Power
   view gives the M9 straps as the supply pins and blocks M8.
 * The static IR budget of 2.5% per rail is used up inside the block, from bump to cell. Package and
   board drop lie outside this budget.
-* Sign-off estimates the frozen build at 132.3 mW and the ECO build at 134.2 mW (r21) on the
-  workload run's activity at the typical corner,
+* Sign-off estimates the frozen build at 131.6 mW and the ECO build at 133.3 mW (release 1.1,
+  r27; release 1.0: 132.3 and 134.2 mW) on the workload run's activity at the typical corner,
   with the macros at 9 mW for each SRAM and 2 mW for each register file. It rests on typical-only
   macro views and is an estimate.
 * Signals use M1 to M7 throughout the outline, and M8 and M9 carry the block's power. No chip
@@ -165,11 +171,11 @@ The kit update is applied at build time by ``eco/kit_update.py`` to a copy of th
 The ECO build replaces every banned instance with the next drive of its function (SLVT storage
 cells move to LVT), repairs timing under the new capacitance, and reroutes what changed. Its ports,
 pins, pin order, outline, macros and power straps are those of the frozen build, and its logic is
-the frozen build's up to sizes and buffers. In r21 it replaced 37,941 instances of 64 types,
-added 606 cells, and grew the cell area from 10,025 to 10,772 um2 (50.9% utilization). Sign-off
-read +9.5 ps of setup at SS, +12.7 ps of hold at FF and 134.2 mW, against +13.4 ps, +10.8 ps and
-132.3 mW for the frozen build. The ECO's clock tree is slower, so its port budgets count from a
-later mean arrival (400 against 369 ps at SS).
+the frozen build's up to sizes and buffers. On release 1.1 (r27) it replaced 35,428 instances of
+64 types, took the layout from 62,987 to 62,994 cells, and grew the cell area from 9,683 to 10,345
+um2 (50.2% utilization with the macros). Sign-off read +30.3 ps of setup at SS, +7.5 ps of hold at
+FF and 133.3 mW, against +37.4 ps, +5.3 ps and 131.6 mW for the frozen build. The ECO's clock tree
+is slower, so its port budgets count from a later mean arrival (388 against 372 ps at SS).
 
 Test
 ----
@@ -181,7 +187,9 @@ Test
 * The flip-flops of the three reset synchronizers are not on the chains, since ``scan_mode``
   bypasses them.
 * The chain order of the netlist view is written with the layout (``scan_chains_tree.txt`` in the
-  flow's build folder). The ECO keeps every register and its chain position.
+  flow's build folder). Each chain follows the clock tree, subtree by subtree, so the order is a
+  property of the layout and changed from release 1.0 to 1.1. The ECO keeps every register and its
+  chain position.
 * In functional use ``scan_en`` and ``scan_mode`` must be tied low.
 
 Constant outputs

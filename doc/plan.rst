@@ -760,8 +760,12 @@ The flow's margins cover what its own timing can miss, measured on whole layouts
 estimated.
 
 * Against sign-off on the same database, the flow read setup at SS up to 6.0 ps and hold at FF up
-  to 5.4 ps too high on endpoints within 20 ps of failing (r23). Both tools take the same
-  reference register for the port budgets once the SDC is read on extracted wires.
+  to 5.4 ps too high on endpoints within 20 ps of failing (r23). The flow chooses the port
+  budgets' reference register once the SDC is read on extracted wires, and reads an output delay
+  from the side of that register's clock window that sign-off takes: setup from the late arrival
+  at SS with reconvergence credit, hold from the early arrival at FF (r26). The ports then agree
+  with sign-off within 2.3 ps on the egress outputs and 5.7 ps on the ingress inputs, where the
+  rest is the reconvergence credit of the register that each tool picks.
 * A reroute after a repair moves slack. The final stage's reroute took up to 7.5 ps of setup, the
   close stage's up to 4.4 ps, and hold moved by 3.1 ps either way at the 1st and 99th percentiles
   (r23, r24).

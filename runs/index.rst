@@ -279,3 +279,23 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - 0
      - not recorded
      - :doc:`r26_port_budgets`
+   * - r27
+     - release 1.1: 03bdd09's RTL, clean clone of 4b1a0e2
+     - sign-off, frozen build and ECO
+     - +37.4 / +30.3
+     - 0
+     - +5.3 / +7.5
+     - 0
+     - 0
+     - 9,683 / 10,345
+     - :doc:`r27_release_1_1`
+   * - r28
+     - release 1.1, ef16a1d, r27's build
+     - release runs, frozen build and ECO
+     - +37.4 / +30.3
+     - 0
+     - +5.3 / +7.5
+     - 0
+     - 0
+     - 9,683 / 10,345
+     - :doc:`r28_release_1_1`

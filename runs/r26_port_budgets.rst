@@ -14,7 +14,8 @@ name    what it is
 ======  =========================================================================================
 base    ``make signoff`` from a fresh clone of commit 074a00c with an empty ``build/``: the flow of
         r25's trial d. It repeated trial d (1,877 hold buffers, flow setup +30.8 ps and hold
-        +8.5 ps) and ended with SIGNOFF PASS for the frozen build.
+        +8.5 ps), and sign-off of the frozen build ended with SIGNOFF PASS (28 passed). Its ECO
+        sign-off was stopped before the end once the flow had changed.
 A       the flow from the same placement with both output delays as plain values: setup from the
         reference register's late arrival at SS, hold from its early arrival at FF
 B       as A, but setup keeps the reference register and only drops its clock window at SS
