@@ -48,8 +48,8 @@ The views were written, but their read-back (`make views-check`) stopped on the 
 read-back script took over the stages' rewrite of the output budgets, which does not parse the
 form that the SDC view writes. ef16a1d turns the rewrite off in the read-back scripts, as in the
 script that writes the views, and changes nothing that the layout or sign-off reads. `make
-views-check` for both builds then passed on r27's build. `make signoff` has not been run end to
-end on ef16a1d.
+views-check` for both builds then passed on r27's build, and on a fresh build of ef16a1d whose
+layouts equal r27's (r28). `make signoff` has not been run end to end on ef16a1d.
 
 The project's own checks passed on both final netlists (scan shift of all eight chains,
 four-state reset, SLVT share), and so did the ECO's own targets (no banned instance, no macro, pin
@@ -73,7 +73,7 @@ equal). [signoff/pending](signoff/pending) is empty.
 | banned cells after the kit update | none | 37,941 instances | 0 | 35,428 instances | 0 |
 | macros, pins, power straps | not moved by the ECO; 1.1 keeps 1.0's | | none moved (frozen check and own diff) | equal to 1.0's, LEF equal | none moved (frozen check and own diff) |
 | mutants | 85% of all and 70% of control mutants | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
-| cells | about 50,000 | 53,460 synthesized, 67,214 placed | | 53,460 synthesized, 62,987 placed | 62,994 placed |
+| cells | about 50,000 | 53,460 synthesized, 67,214 placed | 67,820 placed | 53,460 synthesized, 62,987 placed | 62,994 placed |
 | hold buffers | release 1.1: at most 4,000 frozen, fewer than 1.0's in the ECO | 6,568 | 7,174 | 2,109 | 2,116 |
 | cell area | release 1.1: below 1.0's | 10,025 um2 | 10,772 um2 | 9,683 um2 | 10,345 um2 |
 | power on the workload | release 1.1: below 1.0's | 132.3 mW, estimate | 134.2 mW, estimate | 131.6 mW, estimate | 133.3 mW, estimate |
@@ -112,8 +112,10 @@ Open:
   the queue ports' nets and the leaf buffers behind the ingress clock gates. The flow's margins
   cover it.
 * `make signoff` has not run end to end on the release commit ef16a1d: r27 ran it on 4b1a0e2,
-  whose views read-back failed on the check script (above); the layout, sign-off and every other
-  check are the same on both commits.
+  whose views read-back failed on the check script (above). A fresh clone of ef16a1d with an empty
+  build folder rebuilt both layouts byte for byte as in r27 (DEF, database, netlist, scan order;
+  GDS equal but for the date fields) and passed `make views-check` for both builds in 27 minutes
+  (r28); its sign-offs were not run again.
 * The ECO keeps +30.3 ps of setup at SS against +37.4 ps in the frozen build.
 * The stages' rewrite of the output budgets (`flow/setup.tcl`) reads the delay that follows
   `-max` or `-min`, as `constraints/` writes it. An output delay with a reference register in
