@@ -9,7 +9,24 @@ Release runs
 ------------
 
 The release runs read r27's build folder from a fresh clone of ef16a1d, both at once with four
-jobs each. They had not ended when this record was written.
+jobs each:
+
+::
+
+  $ signoff run signoff/aosta_pbuf.toml -j 4 --release          (83 minutes)
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS aosta_pbuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  $ signoff run signoff/aosta_pbuf_eco.toml -j 4 --release      (80 minutes)
+  PASS  frozen       5 of 5 items passed, 470 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS aosta_pbuf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` compared every figure with ``runs/signoff.csv`` and found all within its tolerance, so
+both builds repeat r27. The checks that were not applicable are those of r27 but ``record``, for
+the reasons given there. ``signoff/pending`` is empty, so nothing is open for the release.
 
 Rebuild of the release commit
 -----------------------------

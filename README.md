@@ -16,8 +16,8 @@ The units are shown in colour in the floorplan section of the plan.
 
 ## Status
 
-Release 1.1 is commit ef16a1d; its release runs (`signoff run ... --release`) are recorded in
-[runs/r28_release_1_1.rst](runs/r28_release_1_1.rst) once run. Release 1.0 is commit bd47ae7
+Release 1.1 is commit ef16a1d, on which both release runs (`signoff run ... --release`) passed
+([runs/r28_release_1_1.rst](runs/r28_release_1_1.rst)). Release 1.0 is commit bd47ae7
 ([runs/r22_release.rst](runs/r22_release.rst)). 1.1 changes no limit, RTL or bench file, and keeps
 1.0's outline, pins and pin order, macros, supply shapes and LEF view (`make release-compare`
 against a build of 1.0 from its commit), so it replaces 1.0 in place. It repairs hold only where
