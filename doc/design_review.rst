@@ -237,3 +237,116 @@ are named by their ``+test=NAME`` argument, and model runs by their names in ``m
        that the neighbours hold ``valid`` and ``psel`` low until then.
      - ``+test=core_reset`` and ``+test=apb_reset`` (the bench judges the ports from that edge on),
        four-state reset check
+
+Release 1.2 plan
+----------------
+
+The plan's section on spare cells, with the macro clock lead and the ingress hold buffers that
+release 1.2 also takes up, was reviewed against the specification and release 1.1. Items S1 to S5
+were found in the plan before the insertion script was written, and items S6 to S13 by a review of
+the written section that worked concrete changes and every later flow stage through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - A spare flip-flop with a tied clock fails sign-off's constrained check, and one off the scan
+       chains fails the scan shift check and the rule that every flip-flop but the reset
+       synchronizers is scanned.
+     - serious
+     - Spare flip-flops are scan flip-flops of a drive that the kit update keeps, clocked from the
+       tree and stitched into a chain of their clock. They are never dont_touch (S8).
+     - scan shift of every chain on both final netlists, sign-off constrained and timing checks
+       (r30)
+   * - S2
+     - The database writes FIRM and LOCKED cells as FIXED in the DEF, so the comparison of the
+       abstract with the previous release counts the spares as added fixed cells and fails.
+     - serious
+     - The comparison takes the fixed cells other than the spares, and compares the spares'
+       places with their hand-off list.
+     - ``make release-compare`` against 1.1, ``make release-compare-selftest`` (r30)
+   * - S3
+     - Recording the figures and then committing them makes the release commit a child of the
+       recorded run's commit. A release run on the earlier commit compares against 1.1's figures,
+       and the spares' area alone exceeds the record's tolerance.
+     - serious
+     - The commit of the recorded figures is the release commit, and a fresh clone of it runs
+       ``make signoff`` with the release bars end to end.
+     - the release run record
+   * - S4
+     - A setup target within 5 ps of 1.1's +37.4 ps asks for about 19 ps more than the flow's
+       margins keep (+13.4 ps at sign-off), and raising the margins runs into the cell-area cap.
+     - serious
+     - The target is release 1.0's +13.4 / +9.5 ps, which the margins are derived to keep. A loss
+       of more than 5 ps against 1.1 is explained path by path in the run record.
+     - the release run record
+   * - S5
+     - The plan said the slices reach their clock lead within 7 ps. In r27 slice 3 was 8.8 ps off.
+     - minor
+     - Figure corrected. The bound of 10 ps covers all ten macros after the tree changes.
+     - ``make macro-lead`` at SS and FF (r30)
+   * - S6
+     - The metal-only ECO routed its new nets with every other net held as fixed wiring. The
+       router also moves neighbouring wires and clock trunks whatever their wire type, so a new
+       status bit would rewire nets that must stay.
+     - serious
+     - The changed nets are routed in a scratch session read from the released DEF, in which every
+       other net is special with its shapes as special wiring, and their wiring is merged into the
+       patched DEF.
+     - trial spare patch on the close database (r29)
+   * - S7
+     - The spare gates and the tie nets are dont_touch, and a dont_touch instance or net refuses a
+       new connection (ODB-0370, ODB-0372), so the ECO could not reconnect a spare.
+     - serious
+     - The ECO clears the marks on each spare that it uses and on that group's tie net, and sets
+       them again on what stays spare.
+     - trial spare patch (r29)
+   * - S8
+     - The plan marked the spare flip-flops dont_touch once the tree was built. The tree stage
+       restitches the chains and buffers the ports after that, and both stopped with ODB-0370 on
+       a spare flip-flop's SI or SE pin.
+     - serious
+     - Spare flip-flops are never dont_touch. They keep their master and place because they are
+       fixed and no repair sizes them, and the spare report compares every spare with the list
+       written at insertion.
+     - tree stage and ``make spare-report``, ``make spare-report-eco`` (r29, r30)
+   * - S9
+     - With a majority vote for each group's clock, the three groups among the APB bridge's
+       registers all took ``clk`` (184 to 29 and similar), so a change in the bridge had no spare
+       flip-flop on ``apb_pclk``.
+     - serious
+     - The registers on ``apb_pclk`` are covered by groups of their own.
+     - spares stage report (three groups on ``apb_pclk``) and chain 7's length (r29)
+   * - S10
+     - The plan's cover at 20 um gives 47 groups, 1.1% of the cell area and 0.7% more clock sinks,
+       not the 2% and 1.5% that it stated.
+     - minor
+     - The radius is set from the area aim, 15 um among the control units and 35 um along the data
+       path, and the figures come from the insertion run.
+     - spares stage report, ``make spare-report`` (r29, r30)
+   * - S11
+     - Sign-off's ``base_layers`` comparison covers cells and fill only, and the DEF writes every
+       V1 via with M1, so no check showed M1 unchanged after a metal-only ECO.
+     - minor
+     - M1 and the layers below it are compared by an XOR of the released and the patched GDS.
+     - trial spare patch (r29)
+   * - S12
+     - Taking the spares out of the fixed cells in every use of the layout comparison would also
+       take them out of the comparison of the ECO with the frozen build, which then misses a spare
+       that the ECO moved.
+     - minor
+     - Only the comparison with the previous release takes them out. The ECO comparison keeps
+       them among the fixed cells.
+     - ``make frozen-diff``, ``make release-compare`` (r30)
+   * - S13
+     - The plan let a metal-only ECO change V1 and M2 to M7 only. A new net across a unit runs on
+       M3 to M5 through V2 to V4.
+     - minor
+     - The ECO may change V1 to V6 and M2 to M7.
+     - trial spare patch (r29)

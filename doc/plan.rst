@@ -623,6 +623,106 @@ where they are, which the ECO's sign-off configuration checks with its frozen ta
 against the frozen database. The frozen design keeps the setup margin derived below, mostly on the
 crossbar wires where the added capacitance lands hardest.
 
+Spare cells
+-----------
+
+The base layers carry groups of spare cells, so that a late functional change costs metal masks
+only. We size a group for the changes that a control unit typically takes after tape-out: a few
+gates in a control path, one or two register bits, a changed decode or reset value, an inverted or
+added enable, and a new status bit that software reads over APB. Every spare is RVT, the flavor
+with the least leakage, and no spare is of a type that the kit update bans (the smallest drive of
+a function, SLVT flip-flops, latches and clock gates), so the ECO build keeps every spare with its
+master and place.
+
+==================== ===== ===================================================================
+cell                 count use
+==================== ===== ===================================================================
+``NAND2x1``          2     decode, enables
+``NOR2x1``           2     decode, resets
+``INVx2``            2     inverted enable or reset value
+``AOI21x1``          1     enable on a register's next state
+``OAI21x1``          1     clear or set on a register's next state
+``AOI22x1``          1     two-way select, read multiplexer bit
+``NAND3x1``          1     wider decode
+``NOR3x1``           1     wider decode
+``XOR2x1``           1     compare or toggle
+``BUFx4``            1     drive for a longer new net
+``SDFHx2``           2     register bits, scanned
+``TIELOx1``          1     ties every input of the group
+``TIEHIx1``          1     constant 1 for a new connection, output left open
+==================== ===== ===================================================================
+
+A group takes 2.29 um2 of cell area, and we aim at about 2% of the standard-cell area.
+
+* Groups are placed from the registers of each unit, read from the database after global
+  placement. Among the control units (allocator, claim, schedulers, table logic, resequencers,
+  stamp, registers and the APB bridge) every register must lie within 30 um of a complete group.
+  The ingress units, the slice input registers and the read crossbar carry data, and take fewer
+  groups.
+* The cover takes the register farthest from any group until every register lies within a radius,
+  and each group then moves to the register nearest the middle of those that it serves, so that
+  no group lands on a macro. A radius of 20 um among the control units gave 47 groups, 1.1% of the
+  cell area, so we use 15 um there and 35 um along the data path, which gives about 70 groups and
+  1.7%. A register that global placement left on a macro's halo counts at the halo's edge.
+* A group's flip-flops take the clock of the registers that it serves. The APB bridge's registers
+  on ``apb_pclk`` are covered by groups of their own, so that a change in the bridge finds
+  flip-flops on its clock, and all other groups run on ``clk``.
+* One ``TIELOx1`` in each group drives every spare input of the group, the flip-flops' data
+  inputs included. Spare outputs are left unconnected, except the flip-flops' ``QN``, which the
+  chains use. The tie nets are dont_touch, so repair never buffers them.
+* The spare flip-flops are scan flip-flops of a drive that the kit update keeps. Their scan enable
+  is ``scan_en``, and to the chain stitcher they are ordinary scan flip-flops of their clock, so
+  they are stitched by location into a chain of that clock after global placement and ordered
+  again along the tree. The plan's rule that every flip-flop but the reset synchronizers is
+  scanned therefore holds, and the scan shift check passes through them.
+* Their clock pins join the clock port's net before the tree is built, so the tree builder hangs
+  them on leaves like any register. About 140 spare flip-flops add 1% to the sinks of ``clk``.
+  Their clock power and the skew are measured in the release run record.
+
+The insertion legalizes the whole design once, fixes the spares on the sites that they got and
+puts every other cell back to its place from global placement, so that the placement stage
+legalizes the rest round them. Every spare therefore keeps its name, master and place from
+insertion to the end of both builds. What each later step does with them:
+
+* Synthesis never sees them, because they are inserted after global placement.
+* The gates and the tie cells are dont_touch, so repair neither sizes nor removes them. The
+  flip-flops are not, because the tree builder stops on a dont_touch sink (ODB-0370) and the
+  chains' restitching, the port buffers and the repair of the scan enable rebuild their SI and SE
+  nets, which a dont_touch instance refuses. No repair sizes them either: their data inputs are
+  tied, and their outputs drive only a scan link within a clock leaf.
+* The detailed placer, the final and close stages' legalization and filler insertion leave fixed
+  cells where they are.
+* Hold recovery takes out or shrinks only the hold buffers that repair inserted.
+* The kit-update ECO replaces banned cells only, and no spare is banned.
+* The views contain the spares in the netlist and SPEF. The LEF abstract does not change. A list of
+  the spares with their places is written as a hand-off view.
+* A spare report on the close and ECO databases compares every spare's name, master and place with
+  the list written at insertion, and fails on any change.
+* The database writes fixed cells as ``FIXED`` in the DEF, so the comparison of the abstract with
+  the previous release takes the spares out of the fixed cells and compares their places with the
+  hand-off list instead. The comparison of the ECO with the frozen build keeps them among the fixed
+  cells, so a spare that the ECO moved fails it.
+
+A metal-only ECO keeps the base layers, which are every layer up to and including M1, where the
+cells have their pins. It may change V1 to V6 and the signal layers M2 to M7. M8 and M9 carry only
+power and stay. The ECO proceeds as follows:
+
+* The dont_touch marks are cleared on each spare that it uses and on that group's tie net, because
+  a dont_touch instance or net refuses a new connection (ODB-0370, ODB-0372). They are set again
+  on what stays spare.
+* A spare input is freed from its tie by removing the V1 and M2 wiring that joins it to the tie
+  net. The tie cell keeps its other loads.
+* The router also moves neighbouring wires and clock trunks, whatever their wire type, so the
+  changed nets are routed in a scratch session read from the released DEF, in which every other
+  net is made special with its shapes as special wiring. The changed nets' wiring, the tie net
+  that lost a load included, is then merged into the patched DEF, from which sign-off and the GDS
+  are made.
+* Sign-off's frozen check with ``base_layers`` shows that no cell or fill changed. The DEF writes
+  each V1 via with M1, so M1 is shown unchanged by an XOR of M1 and the layers below it between
+  the released and the patched GDS.
+
+The ECO build keeps every spare at the same place, so the same procedure serves both builds.
+
 Verification
 ------------
 

@@ -101,6 +101,26 @@ set place_density      0.60
 set place_seed         1
 set setup_margin       0.0          ;# ps
 
+# SPARE CELLS
+# A group per place, in function, master and count. RVT throughout, and none of the drives
+# that the kit update bans.
+set spare_prefix    spare_
+set spare_group     {nand2 NAND2x1_ASAP7_75t_R 2  nor2 NOR2x1_ASAP7_75t_R 2  inv INVx2_ASAP7_75t_R 2
+                     aoi21 AOI21x1_ASAP7_75t_R 1  oai21 OAI21x1_ASAP7_75t_R 1  aoi22 AOI22x1_ASAP7_75t_R 1
+                     nand3 NAND3x1_ASAP7_75t_R 1  nor3 NOR3x1_ASAP7_75t_R 1  xor2 XOR2x1_ASAP7_75t_R 1
+                     buf BUFx4_ASAP7_75t_R 1  flop SDFHx2_ASAP7_75t_R 2}
+set spare_tie_low   TIELOx1_ASAP7_75t_R
+set spare_tie_high  TIEHIx1_ASAP7_75t_R
+set spare_control_units {allocator u_alloc.* claim u_claim.* schedulers g_egress*.u_sched.*
+                         tables g_egress*.u_table.* resequencers g_egress*.u_reseq.* stamp u_stamp.*
+                         registers u_regs.* apb u_apb.*}
+set spare_data_units    {ingress u_ingress* slices g_slice*.u_slice.* read_crossbar u_rdxbar.*}
+# um from a register to its group's centre at insertion, 10 um inside the 30 um that a
+# control unit may have, for the placement changes after it
+set spare_control_radius 15.0
+set spare_data_radius    35.0
+set spare_cover_passes   4
+
 # CLOCK TREE
 set stages_with_tree     {cts route final recover close eco_route eco}
 set macro_clock_pins     {clk wclk rclk}

@@ -22,7 +22,7 @@ place: $(FLOW_PLACED)
 # STAGES
 # Every stage reads the settings and the functional SDC, its own script and the database of the
 # stage before it. The final, recovery and close stages also read the shift-mode SDC.
-FLOW_STAGES := floorplan pins pdn scan_swap place_global scan_stitch place cts route final recover close eco_route eco
+FLOW_STAGES := floorplan pins pdn scan_swap place_global spares scan_stitch place cts route final recover close eco_route eco
 $(FLOW_STAGES:%=$(FLOW_BUILD)/%.odb): $(call stamp,$(FLOW_SETTINGS) $(FLOW_SDC))
 
 # The databases' stamps are named here, so that make never takes them for intermediate files,
@@ -34,7 +34,8 @@ $(FLOW_BUILD)/pins.odb:         $(call stamp,flow/pins.tcl $(FLOW_BUILD)/floorpl
 $(FLOW_BUILD)/pdn.odb:          $(call stamp,flow/pdn.tcl $(FLOW_BUILD)/pins.odb)
 $(FLOW_BUILD)/scan_swap.odb:    $(call stamp,flow/scan_swap.tcl $(FLOW_BUILD)/pdn.odb)
 $(FLOW_BUILD)/place_global.odb: $(call stamp,flow/place_global.tcl $(FLOW_BUILD)/scan_swap.odb)
-$(FLOW_BUILD)/scan_stitch.odb:  $(call stamp,flow/scan_stitch.tcl $(FLOW_BUILD)/place_global.odb)
+$(FLOW_BUILD)/spares.odb:       $(call stamp,flow/spares.tcl $(FLOW_BUILD)/place_global.odb)
+$(FLOW_BUILD)/scan_stitch.odb:  $(call stamp,flow/scan_stitch.tcl $(FLOW_BUILD)/spares.odb)
 $(FLOW_BUILD)/place.odb:        $(call stamp,flow/place.tcl $(FLOW_BUILD)/scan_stitch.odb)
 $(FLOW_BUILD)/cts.odb:          $(call stamp,flow/cts.tcl flow/scan_order.tcl $(FLOW_BUILD)/place.odb)
 $(FLOW_BUILD)/route.odb:        $(call stamp,flow/route.tcl $(FLOW_BUILD)/cts.odb)
@@ -159,6 +160,40 @@ macro-lead-selftest: $(FLOW_BUILD)/close.odb
 	  fi; \
 	  grep -m1 -i error $$folder/lead.log; echo "macro lead report rejects a database with $$kind"; \
 	done
+
+# SPARE CELLS
+# Counts, area, distances from each unit's registers, power at TT, pin access and tie wiring of the
+# spares, with their names, masters and places against the list written at insertion (close) or
+# against the close stage (both ECO stages).
+.PHONY: spare-report spare-report-eco spare-report-selftest
+SPARE_BANNED := $(ECO_PLATFORM)/banned_cells.txt
+$(FLOW_BUILD)/reports/%_spare_cells.txt: $(call stamp,$(FLOW_BUILD)/%.odb flow/spare_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+	REPORT_STAGE=$* $(PNR_CMD) flow/spare_report.tcl > $(FLOW_BUILD)/logs/$*_spare_report.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_spare_report.log; exit 1; }
+
+# $(call spare_check,STAGE,REFERENCE)
+spare_check = python3 scripts/spare_check.py $(FLOW_BUILD)/reports/$(1)_spare_cells.txt $(FLOW_BUILD)/spares_$(1).txt \
+  --reference $(2) --banned $(SPARE_BANNED) --routed > $(FLOW_BUILD)/reports/$(1)_spares.rpt; status=$$?; \
+  cat $(FLOW_BUILD)/reports/$(1)_spares.rpt; exit $$status
+
+spare-report: $(FLOW_BUILD)/reports/close_spare_cells.txt $(SPARE_BANNED)
+	@$(call spare_check,close,$(FLOW_BUILD)/spares_insert.txt)
+
+spare-report-eco: $(FLOW_BUILD)/reports/eco_route_spare_cells.txt $(FLOW_BUILD)/reports/eco_spare_cells.txt \
+    $(FLOW_BUILD)/reports/close_spare_cells.txt $(SPARE_BANNED)
+	@($(call spare_check,eco_route,$(FLOW_BUILD)/spares_close.txt))
+	@$(call spare_check,eco,$(FLOW_BUILD)/spares_close.txt)
+
+# The check must reject a close list in which one spare changed its master and another moved.
+spare-report-selftest: $(FLOW_BUILD)/reports/close_spare_cells.txt $(SPARE_BANNED)
+	awk 'NR == 1 {$$2 = "NAND2x2_ASAP7_75t_R"} NR == 2 {$$4 = sprintf("%.3f", $$4 + 0.27)} {print}' \
+	  $(FLOW_BUILD)/spares_close.txt > $(FLOW_BUILD)/spares_broken.txt
+	@if python3 scripts/spare_check.py $(FLOW_BUILD)/reports/close_spare_cells.txt $(FLOW_BUILD)/spares_broken.txt \
+	    --reference $(FLOW_BUILD)/spares_close.txt > $(FLOW_BUILD)/reports/spares_selftest.rpt; then \
+	  echo "spare check passed a changed master and a moved spare"; exit 1; \
+	fi
+	@grep -E '^FAIL .*(was .* is NAND2x2|moved from)' $(FLOW_BUILD)/reports/spares_selftest.rpt
+	@echo "spare check rejects a changed master and a moved spare"
 
 # CLOCK TREE, ONE CORNER A SESSION
 # A corner that fails loses its report, so that the three are made again.

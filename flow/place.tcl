@@ -2,15 +2,6 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage scan_stitch
 
-# The legalizer takes the partial blockages over the macro channels as hard ones
-# and would empty the channels, so they serve global placement alone.
-set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
 set_routing_layers -signal $route_min-$route_max -clock $clock_min-$route_max
 set_global_routing_layer_adjustment $route_min-$route_max $route_adjustment
 estimate_parasitics -placement

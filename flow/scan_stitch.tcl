@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage place_global
+load_stage spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

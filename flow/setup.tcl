@@ -247,8 +247,10 @@ proc write_endpoint_slacks {file_name {window 200}} {
           [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
         incr count
       }
-      # shift mode's long period can leave no setup endpoint near failing
-      if {$count == 0 && "$corner $side" in {{SS max} {FF min}}} {
+      # Shift mode's long period can leave no setup endpoint within the window, but every
+      # mode must have a timed endpoint at its binding corner.
+      if {$count == 0 && "$corner $side" in {{SS max} {FF min}} &&
+          [llength [find_timing_paths -path_delay $side -corner $scene -group_path_count 1]] == 0} {
         error "no endpoint found in $mode at $corner ($side)"
       }
     }
@@ -459,4 +461,26 @@ proc buffer_bare_ports {prefix} {
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb
+}
+
+# SPARE CELLS
+# One line a spare: name, master, lower-left corner in um, orientation, placement status.
+proc write_spare_list {file_name} {
+  global spare_prefix
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lines {}
+  foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend lines [format "%s %s %.3f %.3f %s %s" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+  }
+  if {![llength $lines]} {
+    error "no spare cell in the database"
+  }
+  set handle [open $file_name w]
+  puts $handle [join [lsort $lines] "\n"]
+  close $handle
 }
