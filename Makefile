@@ -74,8 +74,9 @@ early: $(BUILD)/flow/place.def
 # WHOLE SIGN-OFF
 # Every result from the RTL to the merged GDS of the frozen build and of the ECO, the project's own
 # checks on both final netlists, the sign-off command on both layouts, the path-class, hold-buffer,
-# scan-link and macro-lead reports, the hand-off views of both builds read back, and the comparison
-# with release 1.0's abstract. Every step runs, and the target fails at the end if any step failed.
+# scan-link, macro-lead and spare reports, the hand-off views of both builds read back, and the
+# comparison with the previous release's abstract. Every step runs, and the target fails at the end
+# if any step failed.
 # RECORD=--record writes the figures to runs/.
 RECORD ?=
 ECO_CONFIG := signoff/$(TOP)_eco.toml
@@ -90,10 +91,11 @@ signoff: final eco
 	$(MAKE) --no-print-directory kit-check kit-check-selftest eco-banned eco-banned-selftest \
 	  frozen-diff frozen-diff-selftest || failed="$$failed eco-targets"; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(RECORD) || failed="$$failed signoff-eco"; \
-	$(MAKE) --no-print-directory path-classes path-classes-eco macro-lead-selftest || failed="$$failed reports"; \
+	$(MAKE) --no-print-directory path-classes path-classes-eco macro-lead-selftest \
+	  spare-report spare-report-eco spare-report-selftest || failed="$$failed reports"; \
 	$(MAKE) --no-print-directory views views-eco views-check && \
 	  $(MAKE) --no-print-directory views-check VIEW_STAGE=eco VIEW_PLATFORM=$(ECO_PLATFORM) || failed="$$failed views"; \
-	$(MAKE) --no-print-directory release-compare || failed="$$failed release-compare"; \
+	$(MAKE) --no-print-directory release-compare release-compare-selftest || failed="$$failed release-compare"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: both sign-offs and all own checks passed"
 

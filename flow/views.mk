@@ -11,10 +11,10 @@ TIMER_CMD     ?= openroad -no_init -no_splash -exit
 
 VIEW_FILES = aosta_pbuf.lef aosta_pbuf_slow.lib aosta_pbuf_fast.lib \
              aosta_pbuf_slow.spef aosta_pbuf_typical.spef aosta_pbuf_fast.spef \
-             aosta_pbuf_func.sdc aosta_pbuf_shift.sdc aosta_pbuf.v aosta_pbuf.gds
+             aosta_pbuf_func.sdc aosta_pbuf_shift.sdc aosta_pbuf.v aosta_pbuf.gds aosta_pbuf_spares.txt
 
 # Parts of flow/views.tcl, one router session each: PART or PART:CORNER or PART:MODE.
-VIEW_PARTS = lef spef lib:slow lib:fast sdc:func sdc:shift
+VIEW_PARTS = lef spef lib:slow lib:fast sdc:func sdc:shift spares
 
 .PHONY: views views-eco views-check views-check-selftest
 
@@ -36,7 +36,7 @@ define write_views
 	  start=$$(date +%s); \
 	  if VIEW_PART=$$name VIEW_CORNER=$$option VIEW_MODE=$$option $(call view_env,$(1),$(2)) \
 	      $(PNR_CMD) flow/views.tcl > $$log 2>&1; then \
-	    grep -E '^(lef|spef|liberty|sdc) ' $$log; \
+	    grep -E '^(lef|spef|liberty|sdc|spares) ' $$log; \
 	    echo "views $$part of $(1) took $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    tail -n 20 $$log; exit 1; \

@@ -507,8 +507,17 @@ switch -- $part {
     finish_checks SDC $faults
   }
 
+  spares {
+    read_design
+    set file $views_dir/${design_name}_spares.txt
+    write_spare_list $file
+    set count [llength [split [string trim [read [set handle [open $file]]]] "\n"]]
+    close $handle
+    puts "spares $file: $count cells"
+  }
+
   default {
-    error "VIEW_PART must be lef, spef, lib or sdc, not $part"
+    error "VIEW_PART must be lef, spef, lib, sdc or spares, not $part"
   }
 }
 puts "views: $part of $stage took [expr {[clock seconds] - $start}] s"
