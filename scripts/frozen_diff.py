@@ -435,10 +435,43 @@ def compare_supply(frozen, eco):
     return counts["missing"] + counts["added"]
 
 
+# SPARES
+def read_spare_list(path):
+    """name master x y orient status, in um, one a line"""
+    spares = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 6:
+                raise DefError(f"{path}:{number}: a spare line has six fields")
+            spares[words[0]] = (words[1], float(words[2]), float(words[3]), words[4])
+    if not spares:
+        raise DefError(f"{path}: no spare listed")
+    return spares
+
+
+def compare_spares(spares, components, units):
+    """Each listed spare is a fixed component with the listed master, place and orientation."""
+    faults = []
+    for name, (master, x, y, orient) in sorted(spares.items()):
+        listed = (master, "FIXED", int(round(x * units)), int(round(y * units)), orient)
+        placed = components.get(name)
+        if placed != listed:
+            faults.append(f"  {name}: list {describe(listed)}, layout {describe(placed)}")
+    print(f"spares: {len(spares) - len(faults)} as listed, {len(faults)} not")
+    for line in faults[:EXAMPLES]:
+        print(line)
+    return len(faults)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("frozen", help="signed-off DEF")
     parser.add_argument("eco", help="DEF after the ECO")
+    parser.add_argument("--spares", help="spare list of the second DEF: its cells are compared with the list, "
+                        "not with the first DEF")
     arguments = parser.parse_args()
 
     try:
@@ -447,6 +480,7 @@ def main():
         if not macros:
             raise DefError(f"{arguments.frozen}: no macro of {' '.join(sorted(MACRO_MASTERS))}")
         eco = read_def(arguments.eco, keep=frozenset(frozen["components"]))
+        spares = read_spare_list(arguments.spares) if arguments.spares else {}
     except DefError as error:
         print(f"FAIL {error}")
         return CANNOT_CHECK
@@ -467,9 +501,13 @@ def main():
 
     for label, wanted in (("macros", True), ("fixed cells", False)):
         selection = [{name: value for name, value in design["components"].items()
-                      if (is_macro(frozen["components"], name) or is_macro(eco["components"], name)) == wanted}
+                      if (is_macro(frozen["components"], name) or is_macro(eco["components"], name)) == wanted
+                      and name not in spares}
                      for design in (frozen, eco)]
-        differences += compare_named(label, selection[0], selection[1], moved_fields={2, 3, 4})
+        differences += compare_named(label + (" other than the spares" if spares and not wanted else ""),
+                                     selection[0], selection[1], moved_fields={2, 3, 4})
+    if spares:
+        differences += compare_spares(spares, eco["components"], int(eco["units"][-1]))
     differences += compare_named("pins", frozen["pins"], eco["pins"], moved_fields={3})
     differences += compare_supply(frozen["supply"], eco["supply"])
 
