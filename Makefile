@@ -46,6 +46,7 @@ include eco/kit.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/release.mk
+include flow/spare_patch.mk
 
 # the project's own checks of netlists and RTL, and of the ECO against the frozen build
 include scripts/checks.mk
