@@ -12,6 +12,8 @@ gds = "build/spare_patch/patched.gds"
 
 # FROZEN
 # The patch may change V1 to V6 and M2 to M7 only. Cells and fill stay, and the mesh above.
+# M1 is left to the XOR of make spare-patch-trial, because this check counts each new V1 via
+# as a change on M1.
 [frozen]
 start = "build/flow/$base.def"
 keep = ["base_layers"]
