@@ -243,8 +243,9 @@ Release 1.2 plan
 
 The plan's section on spare cells, with the macro clock lead and the ingress hold buffers that
 release 1.2 also takes up, was reviewed against the specification and release 1.1. Items S1 to S5
-were found in the plan before the insertion script was written, and items S6 to S13 by a review of
-the written section that worked concrete changes and every later flow stage through it.
+were found in the plan before the insertion script was written, items S6 to S13 by a review of
+the written section that worked concrete changes and every later flow stage through it, and items
+S14 and S15 by a trial patch on the close database.
 
 .. list-table::
    :header-rows: 1
@@ -299,14 +300,15 @@ the written section that worked concrete changes and every later flow stage thro
      - The changed nets are routed in a scratch session read from the released DEF, in which every
        other net is special with its shapes as special wiring, and their wiring is merged into the
        patched DEF.
-     - trial spare patch on the close database (r29)
+     - ``make spare-patch-trial`` and ``make spare-patch-signoff`` on the close database (r29)
    * - S7
      - The spare gates and the tie nets are dont_touch, and a dont_touch instance or net refuses a
        new connection (ODB-0370, ODB-0372), so the ECO could not reconnect a spare.
      - serious
      - The ECO clears the marks on each spare that it uses and on that group's tie net, and sets
-       them again on what stays spare.
-     - trial spare patch (r29)
+       them again on what stays spare. The marks live in the database only, so the connections
+       are made there and the routing session reads the DEF written from it.
+     - ``make spare-patch-trial`` (r29)
    * - S8
      - The plan marked the spare flip-flops dont_touch once the tree was built. The tree stage
        restitches the chains and buffers the ports after that, and both stopped with ODB-0370 on
@@ -335,7 +337,7 @@ the written section that worked concrete changes and every later flow stage thro
        V1 via with M1, so no check showed M1 unchanged after a metal-only ECO.
      - minor
      - M1 and the layers below it are compared by an XOR of the released and the patched GDS.
-     - trial spare patch (r29)
+     - ``make spare-patch-trial`` (r29)
    * - S12
      - Taking the spares out of the fixed cells in every use of the layout comparison would also
        take them out of the comparison of the ECO with the frozen build, which then misses a spare
@@ -349,4 +351,17 @@ the written section that worked concrete changes and every later flow stage thro
        M3 to M5 through V2 to V4.
      - minor
      - The ECO may change V1 to V6 and M2 to M7.
-     - trial spare patch (r29)
+     - ``make spare-patch-trial`` (r29)
+   * - S14
+     - The trial patch found that the routing session, read from the released DEF, has neither the
+       dont_touch marks nor the new connections, which live in the database only.
+     - minor
+     - The connections are made in a session on the database, and the routing session reads the
+       DEF written from it. The plan names both sessions.
+     - ``make spare-patch-trial`` (r29)
+   * - S15
+     - Each changed net is routed again whole. In the trial the tie net's 28 other loads got new
+       wiring and both register nets moved from M2 and M3 to M2 to M5, which changes their load.
+     - minor
+     - The plan asks for timing of the patched layout before its sign-off.
+     - not yet run: r29 timed the new path alone (+741.1 ps setup at SS, +32.4 ps hold at FF)

@@ -705,21 +705,23 @@ insertion to the end of both builds. What each later step does with them:
 
 A metal-only ECO keeps the base layers, which are every layer up to and including M1, where the
 cells have their pins. It may change V1 to V6 and the signal layers M2 to M7. M8 and M9 carry only
-power and stay. The ECO proceeds as follows:
+power and stay. The ECO proceeds as follows (``make spare-patch-trial`` runs it on a trial change):
 
-* The dont_touch marks are cleared on each spare that it uses and on that group's tie net, because
-  a dont_touch instance or net refuses a new connection (ODB-0370, ODB-0372). They are set again
-  on what stays spare.
-* A spare input is freed from its tie by removing the V1 and M2 wiring that joins it to the tie
-  net. The tie cell keeps its other loads.
+* In a session on the released database, the dont_touch marks are cleared on each spare that the
+  change uses and on that group's tie net, because a dont_touch instance or net refuses a new
+  connection (ODB-0369, ODB-0370, ODB-0372). The spares' inputs leave the tie net, the new
+  connections are made, the marks are set again on what stays spare, and the changed nets lose
+  their wiring. The patched netlist and a DEF are written from this session.
 * The router also moves neighbouring wires and clock trunks, whatever their wire type, so the
-  changed nets are routed in a scratch session read from the released DEF, in which every other
-  net is made special with its shapes as special wiring. The changed nets' wiring, the tie net
-  that lost a load included, is then merged into the patched DEF, from which sign-off and the GDS
-  are made.
-* Sign-off's frozen check with ``base_layers`` shows that no cell or fill changed. The DEF writes
-  each V1 via with M1, so M1 is shown unchanged by an XOR of M1 and the layers below it between
-  the released and the patched GDS.
+  changed nets are routed in a second session read from that DEF, in which every other net is
+  special with its shapes as special wiring. Each changed net is routed again whole, the tie net
+  that lost loads included, and its wiring is merged into a copy of the released DEF, from which
+  the GDS is made. The changed nets' new wiring changes their load, so the patched layout is
+  timed again before sign-off.
+* The patched DEF differs from the released one only in the changed nets, which keep to V1 to V6
+  and M2 to M7. Sign-off's frozen check with ``base_layers`` shows that no cell or fill changed.
+  The DEF writes each V1 via with M1, so M1 is shown unchanged by an XOR of M1 and the layers
+  below it between the released and the patched GDS.
 
 The ECO build keeps every spare at the same place, so the same procedure serves both builds.
 
