@@ -243,6 +243,7 @@ proc build_branch {macro tap head stages} {
   $input connect $net
   dict set macro tap $tap
   dict set macro tap_pin [pin_name $head]
+  dict set macro distance [expr {(abs($head_x - $pin_x) + abs($head_y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
   dict set macro stages $stages
   dict set macro stage_insts $insts
   dict set macro stage_nets $nets
@@ -290,15 +291,87 @@ proc key_before {key other} {
   return 0
 }
 
-# Tap, stage count and buffer size are judged by the lead they are expected to give.
-# On the present branch the lead of each size is measured, since a buffer on the tap
-# net delays the feeders below it too. Elsewhere the buffer takes the delay measured
-# for its size, and each stage the stage delay measured. Any choice within the
-# tolerance of the aim will do, and among those the fewest stages win, then the tap
-# with the fewest other macros on it, then the tap that shares most of the feeders'
-# path. Outside the tolerance a change of tap or stage count must gain more than the
-# tolerance, because its delay is estimated.
-proc best_choice {macro} {
+# STAGE DELAYS
+# A stage drives the wire to the next one, and the first is slowed by the edge of the
+# tree net that drives it, so one delay a stage taken from the present branch misjudged
+# branches of another length or stage count by up to 55 ps (r27). The delay from the tap
+# pin to the macro buffer's input is fitted instead, in the stage count and the branch
+# length, to every staged branch timed so far: about 30 ps a stage and 0.4 ps an um at
+# SS on r27's placement. A tap timed before keeps its own delay, changed by the fitted
+# delay of each stage added or taken away.
+set stage_samples {}
+set stage_fit {}
+
+proc determinant {matrix} {
+  lassign $matrix row1 row2 row3
+  lassign $row1 a b c
+  lassign $row2 d e f
+  lassign $row3 g h i
+  return [expr {$a * ($e * $i - $f * $h) - $b * ($d * $i - $f * $g) + $c * ($d * $h - $e * $g)}]
+}
+
+# least squares in 1, stage count and length, or empty while the samples cannot fix all three
+proc fit_stage_delays {} {
+  global stage_samples
+  set matrix {{0.0 0.0 0.0} {0.0 0.0 0.0} {0.0 0.0 0.0}}
+  set vector {0.0 0.0 0.0}
+  foreach sample $stage_samples {
+    lassign $sample count distance delay
+    set terms [list 1.0 $count $distance]
+    for {set row 0} {$row < 3} {incr row} {
+      lset vector $row [expr {[lindex $vector $row] + [lindex $terms $row] * $delay}]
+      for {set column 0} {$column < 3} {incr column} {
+        lset matrix $row $column [expr {[lindex $matrix $row $column] + [lindex $terms $row] * [lindex $terms $column]}]
+      }
+    }
+  }
+  set whole [determinant $matrix]
+  if {abs($whole) <= 1e-6 * [lindex $matrix 0 0] * [lindex $matrix 1 1] * [lindex $matrix 2 2]} {
+    return {}
+  }
+  # Cramer's rule
+  set fit {}
+  for {set column 0} {$column < 3} {incr column} {
+    set replaced $matrix
+    for {set row 0} {$row < 3} {incr row} {
+      lset replaced $row $column [lindex $vector $row]
+    }
+    lappend fit [expr {[determinant $replaced] / $whole}]
+  }
+  if {[lindex $fit 1] <= 0.0} {
+    return {}
+  }
+  return $fit
+}
+
+# delay from the tap pin to the macro buffer's input, in ps
+proc stages_delay {macro tap count distance} {
+  global stage_fit macro_clock_stage_delay
+  if {$count == 0} {
+    return 0.0
+  }
+  if {![llength $stage_fit]} {
+    return [expr {$count * $macro_clock_stage_delay}]
+  }
+  lassign $stage_fit first per_stage per_um
+  if {[dict exists $macro stage_timed [$tap getName]]} {
+    lassign [dict get $macro stage_timed [$tap getName]] timed_count timed_delay
+    return [expr {$timed_delay + ($count - $timed_count) * $per_stage}]
+  }
+  return [expr {$first + $count * $per_stage + $distance * $per_um}]
+}
+
+# CHOICE
+# Tap, stage count and buffer size are judged by the lead they give. On the present
+# branch the lead of each size is measured, since a buffer on the tap net delays the
+# feeders below it too. A branch timed in an earlier pass keeps the delay measured from
+# its tap pin to the clock pin for each size. Elsewhere the delay is estimated: the
+# stages as fitted, and the buffer as measured behind a stage or behind a tree net, whose
+# slower edge added 8 to 12 ps (r27). Any choice within the tolerance of the aim will do,
+# and among those the fewest stages win, then the tap with the fewest other macros on it,
+# then the tap that shares most of the feeders' path. Outside the tolerance an estimated
+# branch must gain more than the tolerance.
+proc best_choice {macro {timed_only 0}} {
   global macro_clock_tolerance tap_users
   set best ""
   set best_key {}
@@ -313,18 +386,28 @@ proc best_choice {macro} {
     }
     for {set count $least} {$count <= ($shared ? $least + 6 : 0)} {incr count} {
       set present [expr {$tap eq [dict get $macro tap] && $count == [dict get $macro stages]}]
+      set branch "[$tap getName] $count"
+      set staged [expr {$count > 0}]
       dict for {size delay} [dict get $macro delays] {
+        set estimated 0
         if {$present && [dict exists $macro leads $size]} {
           set lead [dict get $macro leads $size]
+        } elseif {[dict exists $macro timed $branch $size]} {
+          set lead [expr {[dict get $macro feeder_time] - $tap_time - [dict get $macro timed $branch $size]}]
+        } elseif {$timed_only} {
+          continue
         } else {
-          set lead [expr {[dict get $macro feeder_time] - $tap_time - $count * [dict get $macro stage_delay] - $delay}]
+          set estimated 1
+          if {[dict exists $macro buffer_delays $staged $size]} {
+            set delay [dict get $macro buffer_delays $staged $size]
+          }
+          set lead [expr {[dict get $macro feeder_time] - $tap_time - [stages_delay $macro $tap $count $distance] - $delay}]
         }
         set error [expr {abs($lead - [dict get $macro aim])}]
         if {$error <= $macro_clock_tolerance} {
           set key [list 0 $count $others [expr {-$share * $tap_time}]]
         } else {
-          set moved [expr {$tap ne [dict get $macro tap] || $count != [dict get $macro stages]}]
-          set key [list 1 [expr {$error + ($moved ? $macro_clock_tolerance : 0.0)}] $count]
+          set key [list 1 [expr {$error + ($estimated ? $macro_clock_tolerance : 0.0)}] $count]
         }
         if {$best eq "" || [key_before $key $best_key]} {
           set best_key $key
@@ -359,7 +442,7 @@ foreach {inst iterms} $macro_clocks {
   set name "macro_clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
   set macro [dict create inst $inst name $name iterms $iterms feeders $feeders pin [list $x $y] \
     aim [expr {[dict get $macro_clock_lead $master] + [dict get $macro_clock_lead_loss $master]}] \
-    tap "" stages 0 stage_insts {} stage_nets {} stage_delay $macro_clock_stage_delay \
+    tap "" stages 0 stage_insts {} stage_nets {} timed {} buffer_delays {} \
     delays [dict create $first_size $macro_clock_buffer_delay]]
   dict set macro taps [candidate_taps $macro $tree_nets]
   set macro [measure $macro]
@@ -382,8 +465,11 @@ detailed_placement
 # MEASURED BRANCHES
 # Each pass times the macros whose lead is off its aim with every buffer size on their
 # present branches, then sets the tap, stage count and size that the measured delays
-# favour. A macro whose best choice is the present one is left as it is.
-for {set pass 1} {$pass <= 6} {incr pass} {
+# favour. A macro whose best choice is the present one is left as it is. The last pass
+# takes only branches that were timed: in r27 the tables went back and forth between
+# near taps and long branches until the passes ran out, and ended on an estimate.
+set last_pass 8
+for {set pass 1} {$pass <= $last_pass} {incr pass} {
   estimate_parasitics -placement
   set off {}
   set kept {}
@@ -393,16 +479,20 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     if {abs([dict get $macro lead] - [dict get $macro aim]) > $macro_clock_tolerance && ![dict exists $macro settled]} {
       dict set macro delays [dict create]
       dict set macro leads [dict create]
-      if {[dict get $macro stages] > 0} {
+      set stages [dict get $macro stages]
+      if {$stages > 0} {
         set buffer_input [late_arrival "[[dict get $macro buffer] getName]/A"]
         set tap_time [late_arrival [dict get $macro tap_pin]]
-        dict set macro stage_delay [expr {($buffer_input - $tap_time) / [dict get $macro stages]}]
+        set delay [expr {$buffer_input - $tap_time}]
+        lappend stage_samples [list $stages [dict get $macro distance] $delay]
+        dict set macro stage_timed [[dict get $macro tap] getName] [list $stages $delay]
       }
       lappend off $macro
     } else {
       lappend kept $macro
     }
   }
+  set stage_fit [fit_stage_delays]
   puts "macro clock pass $pass: [llength $off] of [llength $macros] macros to time again"
   if {![llength $off]} {
     break
@@ -417,9 +507,13 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     set timed {}
     foreach macro $off {
       set buffer_input [late_arrival "[[dict get $macro buffer] getName]/A"]
+      set tap_time [late_arrival [dict get $macro tap_pin]]
       set pin_time [clock_pin_arrival $macro]
       if {$buffer_input ne "" && $pin_time ne "" && [clock_pin_slew $macro] <= $macro_clock_max_slew} {
-        dict set macro delays $size [expr {$pin_time - $buffer_input}]
+        set delay [expr {$pin_time - $buffer_input}]
+        dict set macro delays $size $delay
+        dict set macro buffer_delays [expr {[dict get $macro stages] > 0}] $size $delay
+        dict set macro timed "[[dict get $macro tap] getName] [dict get $macro stages]" $size [expr {$pin_time - $tap_time}]
         dict set macro leads $size [dict get [measure $macro] lead]
       }
       lappend timed $macro
@@ -435,7 +529,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       lappend macros $macro
       continue
     }
-    lassign [best_choice $macro] tap head stages size
+    lassign [best_choice $macro [expr {$pass == $last_pass}]] tap head stages size
     if {$tap eq [dict get $macro tap] && $stages == [dict get $macro stages] && $size eq [dict get $macro size]} {
       dict set macro settled 1
     } elseif {$tap ne [dict get $macro tap] || $stages != [dict get $macro stages]} {
