@@ -128,11 +128,11 @@ slice 4         84.9   85.0   155.9         52.1   45.0   53.4
 slice 5         84.1   85.0   134.0         43.4   45.0   32.4
 ==============  =====  =====  ============  =====  =====  ============
 
-No macro input needs a hold buffer (1.0: 1,911). The slices come within 7 ps of their aim. The
-tables do not: three lead by 58 to 70 ps and one lags by 25.5 ps at SS, where r25's trial d had
--8.0 to 13.5 ps. The tree stage's branch choice for them is not understood yet. Their write side
-keeps setup (the class "tables and schedulers" is the flow's worst at +29.5 ps, on a scheduler
-counter), and their inputs' hold stays above 100 ps at SS.
+No macro input needs a hold buffer (1.0: 1,911). The slices come within 9 ps of their aim (slice
+3 leads by 8.8 ps too much). The tables do not: three lead by 58 to 70 ps and one lags by 25.5 ps
+at SS, where r25's trial d had -8.0 to 13.5 ps. The tree stage's branch choice for them is not
+understood yet. Their write side keeps setup (the class "tables and schedulers" is the flow's worst
+at +29.5 ps, on a scheduler counter), and their inputs' hold stays above 100 ps at SS.
 
 Setup by path class
 -------------------
