@@ -248,7 +248,7 @@ proc write_endpoint_slacks {file_name {window 200}} {
         incr count
       }
       # shift mode's long period can leave no setup endpoint near failing
-      if {$count == 0 && "$corner $side" in {{SS max} {FF min}}} {
+      if {$count == 0 && "$mode $corner $side" in {{func SS max} {func FF min} {shift FF min}}} {
         error "no endpoint found in $mode at $corner ($side)"
       }
     }
