@@ -136,7 +136,9 @@ $(FLOW_BUILD)/reports/%_scan_links.rpt: $(call stamp,$(FLOW_BUILD)/%.odb flow/sc
 	@head -n 20 $@
 
 # MACRO CLOCK LEAD, ONE CORNER A SESSION
-# The fast report scales its aim by the slow report's mean latency, so it follows it.
+# The fast report scales its aim by the slow report's mean latency, so it follows it. The slow
+# report is kept, although only the fast one is named as a target.
+.NOTINTERMEDIATE: $(FLOW_BUILD)/reports/%_macro_lead_slow.rpt
 .PHONY: macro-lead macro-lead-eco macro-lead-selftest
 $(FLOW_BUILD)/reports/%_macro_lead_slow.rpt: $(call stamp,$(FLOW_BUILD)/%.odb flow/macro_lead.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 	REPORT_STAGE=$* REPORT_CORNER=slow $(PNR_CMD) flow/macro_lead.tcl > $(FLOW_BUILD)/logs/$*_macro_lead_slow.log 2>&1 || \
