@@ -160,6 +160,19 @@ macro-lead-selftest: $(FLOW_BUILD)/close.odb
 	  grep -m1 -i error $$folder/lead.log; echo "macro lead report rejects a database with $$kind"; \
 	done
 
+# INGRESS INPUT CLOCKS, ONE CORNER A SESSION
+# The fast session writes the report from both corners' data, so it follows the slow one.
+.PHONY: ingress-clock
+.NOTINTERMEDIATE: $(FLOW_BUILD)/reports/%_ingress_clock_slow.txt
+$(FLOW_BUILD)/reports/%_ingress_clock_slow.txt: $(call stamp,$(FLOW_BUILD)/%.odb flow/ingress_clock.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+	REPORT_STAGE=$* REPORT_CORNER=slow $(PNR_CMD) flow/ingress_clock.tcl > $(FLOW_BUILD)/logs/$*_ingress_clock_slow.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_ingress_clock_slow.log; exit 1; }
+$(FLOW_BUILD)/reports/%_ingress_clock.rpt: $(FLOW_BUILD)/reports/%_ingress_clock_slow.txt
+	REPORT_STAGE=$* REPORT_CORNER=fast $(PNR_CMD) flow/ingress_clock.tcl > $(FLOW_BUILD)/logs/$*_ingress_clock_fast.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_ingress_clock_fast.log; exit 1; }
+	@head -n 30 $@
+ingress-clock: $(FLOW_BUILD)/reports/close_ingress_clock.rpt
+
 # CLOCK TREE, ONE CORNER A SESSION
 # A corner that fails loses its report, so that the three are made again.
 CLOCK_STAGE   ?= close
