@@ -247,8 +247,9 @@ proc write_endpoint_slacks {file_name {window 200}} {
           [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
         incr count
       }
-      # shift mode's long period can leave no setup endpoint near failing
-      if {$count == 0 && "$corner $side" in {{SS max} {FF min}}} {
+      # Shift mode's long period can leave no setup endpoint near failing, at either corner: its
+      # closest, the register reads across from apb_pclk, sat 121 to 146 ps above failing in r27.
+      if {$count == 0 && "$mode $corner $side" in {{func SS max} {func FF min} {shift FF min}}} {
         error "no endpoint found in $mode at $corner ($side)"
       }
     }
