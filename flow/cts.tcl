@@ -458,6 +458,8 @@ set macro_taps [lsort -index 0 $macro_taps]
 global_connect
 detailed_placement
 
+source [file join [file dirname [info script]] ingress_clock_tree.tcl]
+
 # SCAN ORDER BY CLOCK LEAF
 source [file join [file dirname [info script]] scan_order.tcl]
 

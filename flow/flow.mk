@@ -36,7 +36,7 @@ $(FLOW_BUILD)/scan_swap.odb:    $(call stamp,flow/scan_swap.tcl $(FLOW_BUILD)/pd
 $(FLOW_BUILD)/place_global.odb: $(call stamp,flow/place_global.tcl $(FLOW_BUILD)/scan_swap.odb)
 $(FLOW_BUILD)/scan_stitch.odb:  $(call stamp,flow/scan_stitch.tcl $(FLOW_BUILD)/place_global.odb)
 $(FLOW_BUILD)/place.odb:        $(call stamp,flow/place.tcl $(FLOW_BUILD)/scan_stitch.odb)
-$(FLOW_BUILD)/cts.odb:          $(call stamp,flow/cts.tcl flow/scan_order.tcl $(FLOW_BUILD)/place.odb)
+$(FLOW_BUILD)/cts.odb:          $(call stamp,flow/cts.tcl flow/scan_order.tcl flow/ingress_clock_tree.tcl $(FLOW_BUILD)/place.odb)
 $(FLOW_BUILD)/route.odb:        $(call stamp,flow/route.tcl $(FLOW_BUILD)/cts.odb)
 $(FLOW_BUILD)/final.odb:        $(call stamp,flow/final.tcl $(SHIFT_SDC) $(FLOW_BUILD)/route.odb)
 $(FLOW_BUILD)/recover.odb:      $(call stamp,flow/recover.tcl $(SHIFT_SDC) $(FLOW_BUILD)/final.odb)
