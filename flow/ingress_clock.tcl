@@ -405,12 +405,14 @@ proc plan_bounds {gates} {
       set worst_end $endpoint
     }
   }
-  set bounds [list \
-    [expr {min($scale * ($port_skew_limit + $offset_slow), $port_skew_limit + $offset_fast) / (1.0 - $share)}] \
-    [expr {$scale * ($setup - $close_setup_margin)}] \
-    [expr {$hold - $final_hold_margin}] \
-    [expr {$scale * ($enable - $close_setup_margin)}]]
-  return [list $bounds [expr {max(0.0, [tcl::mathfunc::min {*}$bounds])}] $offset_slow $offset_fast $setup $hold $enable $worst_end]
+  # (a) and (c) bind at FF directly, and (a), (b) and (d) at SS through the scale
+  set skew_slow [expr {($port_skew_limit + $offset_slow) / (1.0 - $share)}]
+  set skew_fast [expr {($port_skew_limit + $offset_fast) / (1.0 - $share)}]
+  set bounds [list $skew_slow [expr {$setup - $close_setup_margin}] [expr {$enable - $close_setup_margin}] \
+    $skew_fast [expr {$hold - $final_hold_margin}]]
+  set traded [expr {max(0.0, min($scale * min($skew_slow, $setup - $close_setup_margin, $enable - $close_setup_margin), $skew_fast))}]
+  set gain [expr {min($traded, max(0.0, $hold - $final_hold_margin))}]
+  return [list $bounds $gain $traded $offset_slow $offset_fast $setup $hold $enable $worst_end]
 }
 
 # endpoints outside the moved gates that a gain at FF would take below the hold margin
@@ -469,9 +471,8 @@ set gains_with_copy [dict create]
 set gains_traded [dict create]
 dict for {gate copy_gate} [dict get $fast copy] {
   foreach plan [list [list $gate] [list $gate $copy_gate]] {
-    lassign [plan_bounds $plan] bounds gain offset_slow offset_fast setup hold enable worst_end
-    set traded [expr {max(0.0, min([lindex $bounds 0], [lindex $bounds 1], [lindex $bounds 3]))}]
-    lappend plan_lines [format "%-66s %7.1f %7.1f %7.1f %7.1f %7.1f  %6.1f %6.1f %6.1f %6.1f  %6.1f  %6.1f %5d  %s" \
+    lassign [plan_bounds $plan] bounds gain traded offset_slow offset_fast setup hold enable worst_end
+    lappend plan_lines [format "%-66s %7.1f %7.1f %7.1f %7.1f %7.1f  %6.1f %6.1f %6.1f  %6.1f %6.1f  %6.1f  %6.1f %5d  %s" \
       [join $plan " + "] $offset_slow $offset_fast $setup $enable $hold {*}$bounds $gain $traded \
       [newly_short $plan $traded] $worst_end]
     if {[llength $plan] == 1} {
@@ -537,10 +538,12 @@ puts $out [format "hold buffers on the %d inputs: %d now, %d estimated from thei
 puts $out [format "%d with their copy gates, %d with the traded gain" [input_buffers $gains_with_copy] [input_buffers $gains_traded]]
 puts $out ""
 puts $out "PLANS: input registers' earliest offset from the mean, worst setup at SS into the moved registers, enable setup at SS,"
-puts $out "worst hold at FF launched into registers that stay; bounds (a) to (d) and the gain are hold at FF; traded: the gain"
-puts $out "within (a), (b) and (d) alone; short: endpoints that stay and the traded gain takes below the hold margin"
-puts $out [format "%-66s %7s %7s %7s %7s %7s  %6s %6s %6s %6s  %6s  %6s %5s  %s" \
-  "gates moved" "off SS" "off FF" setup enable hold "(a)" "(b)" "(c)" "(d)" gain traded short "worst hold launched"]
+puts $out "worst hold at FF launched into registers that stay. Bounds are the lead that each allows at its corner: (a) skew, (b) setup"
+puts $out "and (d) enable at SS, (a) skew and (c) hold at FF. The gain is hold at FF, with an SS lead taken at the FF over SS ratio of"
+puts $out "the tree's latency; traded: the gain within (a), (b) and (d) alone; short: endpoints that stay and the traded gain takes"
+puts $out "below the hold margin"
+puts $out [format "%-66s %7s %7s %7s %7s %7s  %6s %6s %6s  %6s %6s  %6s  %6s %5s  %s" \
+  "gates moved" "off SS" "off FF" setup enable hold "(a)SS" "(b)SS" "(d)SS" "(a)FF" "(c)FF" gain traded short "worst hold launched"]
 foreach line $plan_lines {
   puts $out $line
 }
