@@ -37,7 +37,7 @@ $(FLOW_BUILD)/place_global.odb: $(call stamp,flow/place_global.tcl $(FLOW_BUILD)
 $(FLOW_BUILD)/spares.odb:       $(call stamp,flow/spares.tcl $(FLOW_BUILD)/place_global.odb)
 $(FLOW_BUILD)/scan_stitch.odb:  $(call stamp,flow/scan_stitch.tcl $(FLOW_BUILD)/spares.odb)
 $(FLOW_BUILD)/place.odb:        $(call stamp,flow/place.tcl $(FLOW_BUILD)/scan_stitch.odb)
-$(FLOW_BUILD)/cts.odb:          $(call stamp,flow/cts.tcl flow/scan_order.tcl $(FLOW_BUILD)/place.odb)
+$(FLOW_BUILD)/cts.odb:          $(call stamp,flow/cts.tcl flow/scan_order.tcl flow/ingress_clock_tree.tcl $(FLOW_BUILD)/place.odb)
 $(FLOW_BUILD)/route.odb:        $(call stamp,flow/route.tcl $(FLOW_BUILD)/cts.odb)
 $(FLOW_BUILD)/final.odb:        $(call stamp,flow/final.tcl $(SHIFT_SDC) $(FLOW_BUILD)/route.odb)
 $(FLOW_BUILD)/recover.odb:      $(call stamp,flow/recover.tcl $(SHIFT_SDC) $(FLOW_BUILD)/final.odb)
@@ -196,6 +196,19 @@ spare-report-selftest: $(FLOW_BUILD)/reports/close_spare_cells.txt $(SPARE_BANNE
 	fi
 	@grep -E '^FAIL .*(was .* is NAND2x2|moved from)' $(FLOW_BUILD)/reports/spares_selftest.rpt
 	@echo "spare check rejects a changed master and a moved spare"
+
+# INGRESS INPUT CLOCKS, ONE CORNER A SESSION
+# The fast session writes the report from both corners' data, so it follows the slow one.
+.PHONY: ingress-clock
+.NOTINTERMEDIATE: $(FLOW_BUILD)/reports/%_ingress_clock_slow.txt
+$(FLOW_BUILD)/reports/%_ingress_clock_slow.txt: $(call stamp,$(FLOW_BUILD)/%.odb flow/ingress_clock.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+	REPORT_STAGE=$* REPORT_CORNER=slow $(PNR_CMD) flow/ingress_clock.tcl > $(FLOW_BUILD)/logs/$*_ingress_clock_slow.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_ingress_clock_slow.log; exit 1; }
+$(FLOW_BUILD)/reports/%_ingress_clock.rpt: $(FLOW_BUILD)/reports/%_ingress_clock_slow.txt
+	REPORT_STAGE=$* REPORT_CORNER=fast $(PNR_CMD) flow/ingress_clock.tcl > $(FLOW_BUILD)/logs/$*_ingress_clock_fast.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/$*_ingress_clock_fast.log; exit 1; }
+	@head -n 30 $@
+ingress-clock: $(FLOW_BUILD)/reports/close_ingress_clock.rpt
 
 # CLOCK TREE, ONE CORNER A SESSION
 # A corner that fails loses its report, so that the three are made again.
