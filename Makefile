@@ -75,9 +75,9 @@ early: $(BUILD)/flow/place.def
 # WHOLE SIGN-OFF
 # Every result from the RTL to the merged GDS of the frozen build and of the ECO, the project's own
 # checks on both final netlists, the sign-off command on both layouts, the path-class, hold-buffer,
-# scan-link, macro-lead and spare reports, the hand-off views of both builds read back, and the
-# comparison with the previous release's abstract. Every step runs, and the target fails at the end
-# if any step failed.
+# scan-link, macro-lead, spare and ingress-clock reports, the hand-off views of both builds read
+# back, and the comparison with the previous release's abstract. Every step runs, and the target
+# fails at the end if any step failed.
 # RECORD=--record writes the figures to runs/.
 RECORD ?=
 ECO_CONFIG := signoff/$(TOP)_eco.toml
@@ -93,7 +93,7 @@ signoff: final eco
 	  frozen-diff frozen-diff-selftest || failed="$$failed eco-targets"; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(RECORD) || failed="$$failed signoff-eco"; \
 	$(MAKE) --no-print-directory path-classes path-classes-eco macro-lead-selftest \
-	  spare-report spare-report-eco spare-report-selftest || failed="$$failed reports"; \
+	  spare-report spare-report-eco spare-report-selftest ingress-clock || failed="$$failed reports"; \
 	$(MAKE) --no-print-directory views views-eco views-check && \
 	  $(MAKE) --no-print-directory views-check VIEW_STAGE=eco VIEW_PLATFORM=$(ECO_PLATFORM) || failed="$$failed views"; \
 	$(MAKE) --no-print-directory release-compare release-compare-selftest || failed="$$failed release-compare"; \
