@@ -428,7 +428,8 @@ entries, the input, skid and header registers of the ingress ports and the confi
 registers. ``scan_en`` drives their test enable. Each gate's enable includes the synchronized
 reset, so gated registers take their reset values while the reset is held.
 
-All flip-flops except those of the two reset synchronizers are scanned. Chains 0 to 6 run on
+All flip-flops except those of the two reset synchronizers are scanned, the spare flip-flops
+(Spare cells) included. Chains 0 to 6 run on
 ``clk`` and chain 7 on ``apb_pclk``, so no chain changes clock, and no chain ends on the first stage
 of a synchronizer. In ``scan_mode`` the reset synchronizers are bypassed and the reset pins control
 the resets directly. Flip-flops are swapped to scan flip-flops after floorplanning and stitched by
@@ -498,8 +499,15 @@ not only within each region.
 * The lead gives the SRAM read path 85 ps more and the slice input register to macro path 85 ps
   less. That path runs from a register next to the macro and kept over 330 ps of setup, so it has
   room. In r25 no macro input needed a hold buffer.
+* The tree stage chooses each macro's tap, stage count and buffer size from measured leads. The
+  delay of a branch that was not timed yet is estimated from a fit, over the branches timed so
+  far, in stage count and branch length, because one stage delay taken from the present branch
+  misjudged other branches by up to 55 ps (r29). The last pass takes a timed branch only.
 * Clock gates are placed at the leaf level next to their register groups, so gated and ungated
-  registers see the same insertion delay.
+  registers see the same insertion delay. The ingress input and skid gates are the exception: one
+  buffer on the tree net above them drives all four, sized for a lead of 20 ps at SS, because the
+  input registers' hold against the ingress budget otherwise needs four to five hold buffers an
+  input. The lead keeps the input registers within the 47.6 ps that the port budgets allow.
 * ``apb_pclk`` has a small separate tree in the south.
 
 Power grid and IR drop
@@ -878,9 +886,14 @@ estimated.
   than the margin plus 2 ps, the shift that its own reroute showed (r25).
 
 The hold buffers that remain pad the ingress inputs. Their minimum input delay of 0 ps counts from
-the reference register's early clock arrival, while the input registers capture on their late
-arrival behind the ingress clock gates, about 20 ps later at FF, so each input needs three or four
-buffers.
+the reference register's early clock arrival, and an input register captures on its own late
+arrival. In r27 the input registers clocked at the mean arrival (median offset 0 to 5 ps at FF),
+so the hold check itself asks for the padding: the early and late derates between the two clock
+paths, 8 ps of hold uncertainty, about 7 ps of library hold time and the 8.5 ps margin. Without
+buffers an input's hold at FF read -25 to -49 ps, and a buffer gives about 14 ps. The ingress input
+and skid gates now lead the rest of the tree (Clock tree), which gives back about 10 ps at FF. A
+larger lead would take the input registers past the port budgets' limit of 47.6 ps at SS, because
+a lead from faster cells gains about half as much at FF (``make ingress-clock``, r29).
 
 ECO margin
 ~~~~~~~~~~
