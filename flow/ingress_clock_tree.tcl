@@ -11,6 +11,10 @@
 # wires 24 ps at SS gave 10 to 12 ps at FF, and took the input registers to 42 ps before the
 # mean at SS, near the port registers' limit of 47.6 ps.
 set ingress_clock_lead 20.0
+# ps at SS. A smaller lead on the tree stage's estimate is not taken: with the spares' tree a
+# BUFx4f_SL gave the input gates 5.4 ps, and after routing the ingress inputs needed 2,134 hold
+# buffers against 1,820 with the gates left where the tree builder hung them (r29).
+set ingress_clock_min_lead 10.0
 # Small inputs only: the lead buffer loads the far end of a tree net that feeds a quarter of the
 # die. A buffer for each gate, four of up to BUFx12f, delayed that net's other leaves by 8 to 13 ps
 # at SS on the tree stage's estimate, and the header registers below them with it.
@@ -172,6 +176,7 @@ foreach gate $ingress_gates {
 }
 
 set ingress_buffers {}
+set ingress_tree_nets [dict create]
 set index 0
 dict for {tap_name gates} $ingress_taps {
   set tap [$ingress_block findNet $tap_name]
@@ -187,6 +192,7 @@ dict for {tap_name gates} $ingress_taps {
     lassign [$clock_pin getAvgXY] found x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
+    dict set ingress_tree_nets [$gate getName] [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $lead_net
   }
@@ -219,6 +225,7 @@ proc ingress_leads {gates} {
   return $leads
 }
 
+set ingress_best_leads {}
 foreach entry $ingress_buffers {
   lassign $entry buffer gates
   set best ""
@@ -234,6 +241,25 @@ foreach entry $ingress_buffers {
     }
   }
   $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  lappend ingress_best_leads [lindex $best 1]
+}
+
+# Too small a lead puts the gates back on their own tree nets.
+if {[tcl::mathfunc::min {*}$ingress_best_leads] < $ingress_clock_min_lead} {
+  foreach entry $ingress_buffers {
+    lassign $entry buffer gates
+    set lead_net [[$buffer findITerm Y] getNet]
+    foreach gate $gates {
+      set clock_pin [$gate findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [dict get $ingress_tree_nets [$gate getName]]
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $lead_net
+  }
+  set ingress_buffers {}
+  puts [format "ingress clock: a lead of %.1f ps at SS is below %.1f ps, so the gates stay on their tree nets" \
+    [tcl::mathfunc::min {*}$ingress_best_leads] $ingress_clock_min_lead]
 }
 detailed_placement
 estimate_parasitics -placement
