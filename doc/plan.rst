@@ -504,10 +504,13 @@ not only within each region.
   far, in stage count and branch length, because one stage delay taken from the present branch
   misjudged other branches by up to 55 ps (r29). The last pass takes a timed branch only.
 * Clock gates are placed at the leaf level next to their register groups, so gated and ungated
-  registers see the same insertion delay. The ingress input and skid gates are the exception: one
-  buffer on the tree net above them drives all four, sized for a lead of 20 ps at SS, because the
-  input registers' hold against the ingress budget otherwise needs four to five hold buffers an
-  input. The lead keeps the input registers within the 47.6 ps that the port budgets allow.
+  registers see the same insertion delay. The ingress input and skid gates may be the exception:
+  one buffer on the tree net above them drives all four, sized for a lead of 20 ps at SS, because
+  the input registers' hold against the ingress budget otherwise needs three to five hold buffers
+  an input. The lead keeps the input registers within the 47.6 ps that the port budgets allow. The
+  stage takes the buffer only where it gives at least 10 ps on its estimate. On r27's tree it gave
+  20 ps, and on release 1.2's tree 5.4 ps, which routed to more hold buffers than none, so 1.2's
+  gates stay on their own tree nets (r29).
 * ``apb_pclk`` has a small separate tree in the south.
 
 Power grid and IR drop
@@ -891,9 +894,10 @@ arrival. In r27 the input registers clocked at the mean arrival (median offset 0
 so the hold check itself asks for the padding: the early and late derates between the two clock
 paths, 8 ps of hold uncertainty, about 7 ps of library hold time and the 8.5 ps margin. Without
 buffers an input's hold at FF read -25 to -49 ps, and a buffer gives about 14 ps. The ingress input
-and skid gates now lead the rest of the tree (Clock tree), which gives back about 10 ps at FF. A
-larger lead would take the input registers past the port budgets' limit of 47.6 ps at SS, because
-a lead from faster cells gains about half as much at FF (``make ingress-clock``, r29).
+and skid gates can lead the rest of the tree (Clock tree), which gave back about 10 ps at FF on
+r27's tree. A larger lead would take the input registers past the port budgets' limit of 47.6 ps
+at SS, because a lead from faster cells gains about half as much at FF (``make ingress-clock``,
+r29).
 
 ECO margin
 ~~~~~~~~~~
