@@ -299,3 +299,13 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - 0
      - 9,683 / 10,345
      - :doc:`r28_release_1_1`
+   * - r29
+     - frozen RTL, release 1.2 development (spares, macro branches, ingress clocks)
+     - close and ECO (a), trial metal-only patch
+     - +58.5 (a, sign-off)
+     - 0
+     - +4.9 (a, sign-off)
+     - 0
+     - 0 (patch: routing check)
+     - 9,923 with spares (a)
+     - :doc:`r29_spare_cells`
