@@ -10,11 +10,13 @@ Two builds are handed over. The frozen build is the layout signed off with the i
 ECO build is the same layout after the kit update (below), signed off at the same limits with the
 updated kit. A chip that uses the updated kit takes the ECO build's views.
 
-Release 1.1 takes the place of release 1.0 without a change at the chip's level of floorplan: its
-outline, pins and pin order, macros, supply shapes and LEF view are those of 1.0, compared with a
-build of 1.0 from its own commit (``make release-compare``). Its netlist, clock tree, hold buffers
-and scan chain order are new, so the chip takes all of 1.1's other views together, and test
-patterns come from 1.1's netlist and chain order.
+Release 1.2 takes the place of release 1.1 without a change at the chip's level of floorplan: its
+outline, pins and pin order, macros, supply shapes, fixed cells other than the spares and LEF view
+are those of 1.1, compared with a build of 1.1 from its own commit (``make release-compare``), and
+1.1 kept those of 1.0. 1.2 adds 70 groups of spare cells to the base layers for metal-only changes
+(below). Its netlist, clock tree, hold buffers and scan chain order are new, and the chains hold
+the spare flip-flops, so the chip takes all of 1.2's other views together, and test patterns come
+from 1.2's netlist and chain order.
 
 Views
 -----
@@ -44,6 +46,9 @@ repository.
    * - ``aosta_pbuf_slow.spef``, ``_typical``, ``_fast``
      - extracted parasitics. The kit has one set of extraction rules, so the three files are
        equal. The ECO's views come from the updated rules.
+   * - ``aosta_pbuf_spares.txt``
+     - the spare cells, one a line: instance, master, lower-left corner in um, orientation and
+       placement status. Every spare is fixed, and the ECO build keeps the same list.
    * - ``aosta_pbuf_func.sdc``, ``aosta_pbuf_shift.sdc``
      - the block's constraints for each mode, standing alone. The port delays are written as the
        timer resolved them on the routed database, against one reference register at the mean
@@ -68,9 +73,10 @@ clock           ``func``        ``shift``       notes
 * The block contains its clock trees. Port budgets count from the mean clock arrival at the
   block's registers, so the chip must deliver ``clk`` to the pin early by the block's insertion
   delay. The Liberty views give it as the clock tree path of ``clk``. At the smallest input slew
-  the frozen build's is 255 to 386 ps at SS and 144 to 214 ps at FF, and the ECO build's 261 to
-  406 ps at SS and 147 to 223 ps at FF (views of release 1.1, r27). The ECO's tree is slower
-  because its clock gates moved from SLVT to LVT.
+  the frozen build's is 239 to 367 ps at SS and 123 to 207 ps at FF, and the ECO build's 246 to
+  382 ps at SS and 126 to 213 ps at FF (views of release 1.2, r30; 1.1 gave 255 to 386 and 144 to
+  214 ps for the frozen build). The ECO's tree is slower because its clock gates moved from SLVT
+  to LVT.
 * No port runs on a divided or derived clock.
 
 Resets
@@ -149,10 +155,11 @@ Power
   view gives the M9 straps as the supply pins and blocks M8.
 * The static IR budget of 2.5% per rail is used up inside the block, from bump to cell. Package and
   board drop lie outside this budget.
-* Sign-off estimates the frozen build at 131.6 mW and the ECO build at 133.3 mW (release 1.1,
-  r27; release 1.0: 132.3 and 134.2 mW) on the workload run's activity at the typical corner,
-  with the macros at 9 mW for each SRAM and 2 mW for each register file. It rests on typical-only
-  macro views and is an estimate.
+* Sign-off estimates the frozen build at 132.3 mW and the ECO build at 133.9 mW (release 1.2,
+  r30; release 1.1: 131.6 and 133.3 mW) on the workload run's activity at the typical corner,
+  with the macros at 9 mW for each SRAM and 2 mW for each register file. The spares take 0.26 mW
+  of it, nearly all in their flip-flops' clock. It rests on typical-only macro views and is an
+  estimate.
 * Signals use M1 to M7 throughout the outline, and M8 and M9 carry the block's power. No chip
   signal can cross the block.
 
@@ -171,11 +178,12 @@ The kit update is applied at build time by ``eco/kit_update.py`` to a copy of th
 The ECO build replaces every banned instance with the next drive of its function (SLVT storage
 cells move to LVT), repairs timing under the new capacitance, and reroutes what changed. Its ports,
 pins, pin order, outline, macros and power straps are those of the frozen build, and its logic is
-the frozen build's up to sizes and buffers. On release 1.1 (r27) it replaced 35,428 instances of
-64 types, took the layout from 62,987 to 62,994 cells, and grew the cell area from 9,683 to 10,345
-um2 (50.2% utilization with the macros). Sign-off read +30.3 ps of setup at SS, +7.5 ps of hold at
-FF and 133.3 mW, against +37.4 ps, +5.3 ps and 131.6 mW for the frozen build. The ECO's clock tree
-is slower, so its port budgets count from a later mean arrival (388 against 372 ps at SS).
+the frozen build's up to sizes and buffers. It keeps every spare cell with its master and place.
+On release 1.2 (r30) it replaced 35,493 instances of 63 types, took the layout from 64,642 to 64,716 cells, and
+grew the cell area from 9,923 to 10,584 um2 (51.0% utilization with the macros). Sign-off read
++33.5 ps of setup at SS, +4.3 ps of hold at FF and 133.9 mW, against +58.5 ps, +4.9 ps and
+132.3 mW for the frozen build. The ECO's clock tree is slower, so its port budgets count from a
+later mean arrival (363 against 348 ps at SS).
 
 Test
 ----
@@ -188,9 +196,25 @@ Test
   bypasses them.
 * The chain order of the netlist view is written with the layout (``scan_chains_tree.txt`` in the
   flow's build folder). Each chain follows the clock tree, subtree by subtree, so the order is a
-  property of the layout and changed from release 1.0 to 1.1. The ECO keeps every register and its
-  chain position.
+  property of the layout and changed from release 1.0 to 1.1 and again to 1.2, whose chains also
+  hold the 140 spare flip-flops. The ECO keeps every register and its chain position.
 * In functional use ``scan_en`` and ``scan_mode`` must be tied low.
+
+Spare cells
+-----------
+
+The base layers hold 70 groups of spare cells, 1,190 cells in all, spread by the registers of
+each unit so that every register of a control unit lies within 30 um of a group. A group holds
+two each of ``NAND2x1``, ``NOR2x1`` and ``INVx2``, one each of ``AOI21x1``, ``OAI21x1``,
+``AOI22x1``, ``NAND3x1``, ``NOR3x1``, ``XOR2x1`` and ``BUFx4``, two ``SDFHx2`` scan flip-flops,
+and a ``TIELOx1`` that ties every spare input of the group, all RVT. A ``TIEHIx1`` stands by as a
+constant 1. The three groups among the APB bridge clock their flip-flops from ``apb_pclk``, the
+rest from ``clk``. The spare flip-flops are on the scan chains and on the clock tree, and their
+outputs drive only the chains.
+
+A functional change through the spares changes V1 to V6 and M2 to M7 only, and keeps every layer
+up to M1 (``make spare-patch-trial`` shows the procedure on a trial change, doc/plan.rst gives it).
+The block's other views change with it, the LEF view aside.
 
 Constant outputs
 ----------------

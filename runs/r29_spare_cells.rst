@@ -15,6 +15,7 @@ b       a, with the macro branch choice of 3fcf244 (fitted stage delays, timed b
 c       the branch choice alone on r27's placement, without spares
 d       the ingress input clocks alone on r27's placement, without spares
 e       spares, branch choice and ingress input clocks together (55f7628), to close
+f       a's close stage again with ``repair_timing -recover_power 100`` after its setup repair
 patch   ``make spare-patch-trial`` and ``make spare-patch-signoff`` on a's close database
 ======  ========================================================================================
 
@@ -167,3 +168,17 @@ routing the ingress inputs needed 2,134 hold buffers, against 1,820 in a, where 
 where the tree builder hung them, and the design 2,287, above release 1.1's 2,109. The stage now
 takes the lead buffer only where it gives at least 10 ps (19d50b0), so 1.2's gates stay on their
 tree nets. Its tree stage then equals a's in its macro branches and tap pins.
+
+Power
+-----
+
+The frozen build of release 1.2 (r30, the layout of a) reads 132.29 mW on the workload against
+1.1's 131.61 mW. The spares' own share is 0.26 mW: 140 flip-flops at 1.6 uW each with their
+clock pins, and 0.15 uW of leakage. The rest is the logic round them. The spares take sites among
+the control units, and the wiring grew by 3.0% (788.7 against 765.6 mm, 132.9 against 128.0 pF
+at TT), with 0.45 mW more combinational power.
+
+f gives all setup slack above the close stage's margin of 24 ps to power. It changed 5,858
+instances and rerouted 57,123 nets, and ``signoff run --only power,slack`` read 131.99 mW, with
+setup +24.9 ps at SS (a: +58.5) and hold +4.3 ps at FF. It gave back 0.30 mW for 33.6 ps of setup,
+and still lay 0.13 mW above 1.1's figure with the spares' share, so it was not taken.
