@@ -452,11 +452,18 @@ def read_spare_list(path):
     return spares
 
 
+# The list gives the database's orientation names, the DEF its own.
+DEF_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FW", "MX": "FS",
+               "MXR90": "FE"}
+
+
 def compare_spares(spares, components, units):
     """Each listed spare is a fixed component with the listed master, place and orientation."""
     faults = []
     for name, (master, x, y, orient) in sorted(spares.items()):
-        listed = (master, "FIXED", int(round(x * units)), int(round(y * units)), orient)
+        if orient not in DEF_ORIENTS:
+            raise DefError(f"spare {name}: unknown orientation {orient}")
+        listed = (master, "FIXED", int(round(x * units)), int(round(y * units)), DEF_ORIENTS[orient])
         placed = components.get(name)
         if placed != listed:
             faults.append(f"  {name}: list {describe(listed)}, layout {describe(placed)}")
@@ -507,7 +514,11 @@ def main():
         differences += compare_named(label + (" other than the spares" if spares and not wanted else ""),
                                      selection[0], selection[1], moved_fields={2, 3, 4})
     if spares:
-        differences += compare_spares(spares, eco["components"], int(eco["units"][-1]))
+        try:
+            differences += compare_spares(spares, eco["components"], int(eco["units"][-1]))
+        except DefError as error:
+            print(f"FAIL {error}")
+            return CANNOT_CHECK
     differences += compare_named("pins", frozen["pins"], eco["pins"], moved_fields={3})
     differences += compare_supply(frozen["supply"], eco["supply"])
 
