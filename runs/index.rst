@@ -309,3 +309,13 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - 0 (patch: routing check)
      - 9,923 with spares (a)
      - :doc:`r29_spare_cells`
+   * - r30
+     - release 1.2 candidate, 19d50b0
+     - ``make signoff`` from a clean checkout, frozen build and ECO
+     - +58.5 / +33.5
+     - 0
+     - +4.9 / +4.3
+     - 0
+     - 0
+     - 9,923 / 10,584
+     - :doc:`r30_release_1_2`
