@@ -319,3 +319,13 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - 0
      - 9,923 / 10,584
      - :doc:`r30_release_1_2`
+   * - r31
+     - release 1.2, 5e74dc8
+     - ``make signoff RECORD=--release`` from a clean checkout, frozen build and ECO
+     - +58.5 / +33.5
+     - 0
+     - +4.9 / +4.3
+     - 0
+     - 0
+     - 9,923 / 10,584
+     - :doc:`r31_release_1_2_run`

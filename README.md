@@ -17,7 +17,8 @@ The units are shown in colour in the floorplan section of the plan.
 ## Status
 
 Release 1.2 is commit 5e74dc8, whose `runs/signoff.csv` holds the figures of run r30
-([runs/r30_release_1_2.rst](runs/r30_release_1_2.rst)). Release 1.1 is commit ef16a1d
+([runs/r30_release_1_2.rst](runs/r30_release_1_2.rst)); its release run is r31
+([runs/r31_release_1_2_run.rst](runs/r31_release_1_2_run.rst)). Release 1.1 is commit ef16a1d
 ([runs/r28_release_1_1.rst](runs/r28_release_1_1.rst)) and release 1.0 commit bd47ae7
 ([runs/r22_release.rst](runs/r22_release.rst)). 1.2 changes no limit, RTL or bench file, and keeps
 1.1's outline, pins and pin order, macros, supply shapes, fixed cells other than the spares and LEF
@@ -34,27 +35,24 @@ is the project's sign-off:
 * the ECO build, `signoff/aosta_pbuf_eco.toml`: the kit update (`eco/kit_update.py`) applied to a
   copy of the installed ASAP7 kit, and the ECO stages on the frozen database under it.
 
-`make signoff RECORD=--record` from a fresh clone of 19d50b0 with an empty build folder and HOME
-(run r30, 159 minutes) rebuilt both, and release 1.1 from its commit for the comparison,
-and ended:
+`make signoff RECORD=--record` from a fresh clone of 19d50b0 (run r30) wrote 1.2's figures, and
+5e74dc8 commits them. `make signoff THREADS=8 RECORD=--release` from a fresh clone of 5e74dc8 with
+an empty build folder and HOME (run r31, 160 minutes) then rebuilt both builds, and release 1.1
+from its commit for the comparison, and ended with no failed step:
 
 ```
-SIGNOFF PASS aosta_pbuf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS aosta_pbuf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-make signoff: failed: release-compare
+SIGNOFF PASS aosta_pbuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS aosta_pbuf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+make signoff: both sign-offs and all own checks passed
 ```
 
-Every other step passed: the own checks on both final netlists (scan shift of all eight chains,
+Both sign-offs applied the release bars and compared every figure with `runs/signoff.csv`
+(`record`, 22 of 22 each). The own checks on both final netlists (scan shift of all eight chains,
 four-state reset, SLVT share), the kit test and the ECO's own targets with their self-tests, the
-reports with the spare report's self-test, and the views of both builds with their read-back. The
-comparison with release 1.1 found the die, 10 macros, 6,747 other fixed cells, 1,161 pins and
-121,855 supply shapes the same, but failed every spare on its orientation: the spare list gives
-the database's names (R0, MX) and the DEF its own (N, FS). 3af3cb4 maps them, and on r30's build
-the comparison then passed (1,190 spares as listed, LEF equal), as did its self-test. The commits
-between 19d50b0 and the release commit change that check, documents, the layout picture, the
-open-items list and the recorded figures, and nothing that the layout or sign-off reads. The
-release run, a fresh clone of the release commit with `make signoff RECORD=--release` end to
-end, has not been run yet, so 1.2 is not yet signed off with the release bars.
+reports with their self-tests, the views of both builds with their read-back, and the comparison
+with release 1.1 (die, 10 macros, 6,747 other fixed cells, 1,161 pins and 121,855 supply shapes
+the same, 1,190 spares as listed, LEF equal) with its self-test all passed. r31's DEFs, netlists,
+views and reports are byte for byte r30's.
 
 | target | specification | 1.1 frozen (r27) | 1.1 ECO (r27) | 1.2 frozen (r30) | 1.2 ECO (r30) |
 |---|---|---|---|---|---|
@@ -69,7 +67,7 @@ end, has not been run yet, so 1.2 is not yet signed off with the release bars.
 | static IR drop | 2.5% per rail | VDD 1.89%, VSS 1.57% | VDD 1.89%, VSS 1.57% | VDD 1.89%, VSS 1.57% | VDD 1.89%, VSS 1.57% |
 | DRC, LVS, routing, equivalence, crossings, gate simulation | clean | pass | pass | pass | pass |
 | banned cells after the kit update | none | 35,428 instances | 0 | 35,493 instances | 0 |
-| macros, pins, power straps | 1.2 keeps 1.1's; not moved by the ECO | equal to 1.0's, LEF equal | none moved | equal to 1.1's, spares as listed, LEF equal (after 3af3cb4) | none moved (frozen check and own diff) |
+| macros, pins, power straps | 1.2 keeps 1.1's; not moved by the ECO | equal to 1.0's, LEF equal | none moved | equal to 1.1's, spares as listed, LEF equal (r31) | none moved (frozen check and own diff) |
 | mutants | 85% of all and 70% of control mutants | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
 | cells | about 50,000 | 53,460 synthesized, 62,987 placed | 62,994 placed | 53,460 synthesized, 64,642 placed | 64,716 placed |
 | hold buffers | 1.2: no more than 1.1's | 2,109 | 2,116 | 1,943 | 2,017 |
@@ -78,7 +76,7 @@ end, has not been run yet, so 1.2 is not yet signed off with the release bars.
 | spare cells | 1% to 3% of the cell area; control units' registers within 30 um of a group | | | 1.61%, at most 14.3 um | 1.51%, at most 14.3 um |
 | macro clock lead at SS (`make macro-lead`) | within 10 ps of the aim (85 ps slices, 5 ps tables) | tables 58.2 to 69.8 and -25.5 ps, slices 78.1 to 93.8 ps | | tables 9.3 to 12.6 ps, slices 80.6 to 86.7 ps | tables 12.7 to 15.0 ps, slices 90.2 to 96.5 ps |
 
-Figures of 1.2 come from run r30 and those of 1.1 from run r27
+Figures of 1.2 come from run r30, which r31 repeated, and those of 1.1 from run r27
 ([runs/r27_release_1_1.rst](runs/r27_release_1_1.rst)); release 1.0's are in
 [runs/r21_clean_signoff.rst](runs/r21_clean_signoff.rst). Those that sign-off records are in
 [runs/signoff.csv](runs/signoff.csv). The hold buffers are counted by `make path-classes
@@ -96,8 +94,8 @@ Checks that sign-off found not applicable:
 * `levels`: the block is one flat level; its macros are the kit's SRAMs and register files.
 * `faults`: the project lists no faults of its own for sign-off to plant. The bench's strength is
   judged by the mutants check.
-* `record` (in r30): the run wrote its figures to `runs/signoff.csv` with `--record` instead of
-  comparing them. The release run compares them.
+* `record` (in r30 only): that run wrote its figures to `runs/signoff.csv` with `--record` instead
+  of comparing them. The release run r31 compared them, and they passed.
 
 The frozen RTL's planned size is 53,460 cells at `RESEQ_DEPTH` 5, 7% above the requirement's
 estimate of about 50,000. The review fixes R13 to R20 added them, and the design is neither padded
@@ -110,8 +108,6 @@ Open ([signoff/pending](signoff/pending) lists the first):
   the control units, and the logic round them runs 3.0% more wire and 0.45 mW more combinational
   power. Giving the setup slack above the flow's margins to power gave back 0.30 mW for 33.6 ps of
   setup and still missed (r29).
-* The release run of 1.2 (a fresh clone of the release commit, `make signoff RECORD=--release`
-  end to end) has not been run.
 * The ECO build's slices lead their input registers by 90.2 to 96.5 ps at SS against 85 ps: the
   ECO's faster clock gates and resized buffers move the branches, which the ECO does not choose
   again. The frozen build, which `make macro-lead` reports, keeps every macro within 7.6 ps.
@@ -120,8 +116,17 @@ Open ([signoff/pending](signoff/pending) lists the first):
   at its own late clock, with uncertainty, library hold and the flow's margin on top. The tree
   stage leads the ingress gates only where a buffer gives 10 ps at SS, which 1.2's tree does not
   (5.4 ps, r29).
-* The trial metal-only patch (`make spare-patch-trial`, r29) was not timed or signed off for
-  timing, and each changed net is routed again whole.
+* The trial metal-only patch (`make spare-patch-trial`, r29) has no scripted timing step, and
+  sign-off's timing checks were not run on it; each changed net is routed again whole. A one-off
+  read of its DEF against its base layout, each extracted and timed at one corner with the func
+  SDC (during r31), showed the two counter nets that gain a load 10.6 and 10.8 ps slower at SS
+  (slack 474.6 and 421.6 ps) and 2.6 to 3.6 ps better for hold at FF, the new flip-flop's input at
+  +741.1 ps setup and +32.4 ps hold, and the worst setup and hold paths of the block unchanged.
+* 82 / 99 hold buffers pad register-to-register paths, against 3 / 8 in 1.1; 78 of the frozen
+  build's sit between the read crossbar's capture registers and the resequencers' entry registers,
+  which two tree levels below their clock gates are clocked up to about 50 ps later at FF (one path
+  read by hand, r31's record). Why 1.2's tree leaves more of them than 1.1's was not analysed.
+* The SLVT share rose from 4.2% to 6.0% (limit 32%); its cause was not analysed.
 * The flow reads the port budgets as sign-off does, but not to within 2 ps everywhere (r26, r27).
 * The stages' rewrite of the output budgets (`flow/setup.tcl`) reads the delay that follows
   `-max` or `-min`, as `constraints/` writes it. An output delay with a reference register in
