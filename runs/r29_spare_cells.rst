@@ -37,19 +37,19 @@ data path 5 more, 70 groups and 1,190 cells. Every group landed within 0.4 um of
 
 ``make spare-report`` and ``make spare-report-eco`` on a:
 
-==========================  ==================  ==================
-figure                      close               ECO
-==========================  ==================  ==================
-groups, cells               70, 1,190           70, 1,190
-spare area                  160.2 um2, 1.61%    160.2 um2, 1.51%
-control units, worst max    14.3 um (allocator, schedulers)  14.3 um
-data units, worst max       28.9 um (slices)    29.0 um
-leakage at TT               0.150 uW            0.150 uW
+==========================  ================================================  ==================
+figure                      close                                             ECO
+==========================  ================================================  ==================
+groups, cells               70, 1,190                                         70, 1,190
+spare area                  160.2 um2, 1.61%                                  160.2 um2, 1.51%
+control units, worst max    14.3 um (allocator, schedulers)                   14.3 um
+data units, worst max       28.9 um (slices)                                  29.0 um
+leakage at TT               0.150 uW                                          0.150 uW
 flip-flops' clock at TT     257.9 uW (140 flip-flops, 65.2 fF of clock pins)  258.0 uW
-pins with an access point   3,780 of 3,780      3,780 of 3,780
-tie nets routed             70 of 70            70 of 70
-against the earlier list    0 of 1,190 differ   0 of 1,190 differ (both ECO stages)
-==========================  ==================  ==================
+pins with an access point   3,780 of 3,780                                    3,780 of 3,780
+tie nets routed             70 of 70                                          70 of 70
+against the earlier list    0 of 1,190 differ                                 0 of 1,190 differ (both ECO stages)
+==========================  ================================================  ==================
 
 Every spare is RVT and none is on the kit update's banned list. The shares count the spares in
 the standard-cell area (9,923.1 um2 at close, 10,584.0 um2 after the ECO).
@@ -132,14 +132,14 @@ buffer gives about 13.8 ps.
 The report bounds how much earlier the input registers may clock (ps, at the corner where each
 bound binds):
 
-=====================================  ============  ===========  ========  ============  ==========
+=====================================  ============  ===========  =========  =============  ==========
 gates moved                            skew SS / FF  setup SS     enable SS  hold launched  gain at FF
-=====================================  ============  ===========  ========  ============  ==========
-ingress 0 input gate                   31.0 / 41.4   42.9         266.6     3.0           3.0
-ingress 0 input and skid gates         31.6 / 42.2   42.9         78.0      3.4           3.4
-ingress 1 input gate                   42.5 / 45.3   44.0         217.3     4.6           4.6
-ingress 1 input and skid gates         43.4 / 46.2   44.0         71.8      6.9           6.9
-=====================================  ============  ===========  ========  ============  ==========
+=====================================  ============  ===========  =========  =============  ==========
+ingress 0 input gate                   31.0 / 41.4   42.9         266.6      3.0            3.0
+ingress 0 input and skid gates         31.6 / 42.2   42.9         78.0       3.4            3.4
+ingress 1 input gate                   42.5 / 45.3   44.0         217.3      4.6            4.6
+ingress 1 input and skid gates         43.4 / 46.2   44.0         71.8       6.9            6.9
+=====================================  ============  ===========  =========  =============  ==========
 
 The input registers' shortest launch is a copy into the skid registers, which kept 11.5 ps of
 hold, so the skid gates lead with the input gates. The tree stage now hangs both ports' input and

@@ -80,16 +80,16 @@ Spares
 figure                      1.2 frozen              1.2 ECO
 ==========================  ======================  ======================
 groups, cells               70, 1,190               70, 1,190
-by type                     140 each of NAND2x1, NOR2x1, INVx2 and SDFHx2, 70 each of
-                            AOI21x1, OAI21x1, AOI22x1, NAND3x1, NOR3x1, XOR2x1, BUFx4,
-                            TIELOx1 and TIEHIx1, all RVT
 area                        160.2 um2, 1.61%        160.2 um2, 1.51%
 leakage at TT               0.15 uW                 0.15 uW
 flip-flops' clock at TT     257.9 uW                257.9 uW
 pins with an access point   3,780 of 3,780          3,780 of 3,780
 tie nets routed             70 of 70                70 of 70
-against the earlier list    insertion: 0 differ    close: 0 differ (both ECO stages)
+against the earlier list    insertion: 0 differ     close: 0 differ (both ECO stages)
 ==========================  ======================  ======================
+
+By type, in both builds: 140 each of NAND2x1, NOR2x1, INVx2 and SDFHx2, and 70 each of AOI21x1,
+OAI21x1, AOI22x1, NAND3x1, NOR3x1, XOR2x1, BUFx4, TIELOx1 and TIEHIx1, all RVT.
 
 Distance from a unit's registers to the nearest complete group, close stage (um):
 

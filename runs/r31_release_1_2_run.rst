@@ -108,6 +108,27 @@ hold margin of 8.5 ps; the buffer (17.8 ps) takes it to 25.1 ps. The tree balanc
 resequencer entries against the free branches only coarsely; why 1.2's tree, with the spare
 flip-flops on it, leaves more such pairs than 1.1's was not analysed further.
 
+Clock tree
+----------
+
+The spare flip-flops add 134 sinks to ``clk`` and 6 to ``apb_pclk``. The close stage's clock
+report, printed in this run for 1.2 and for the 1.1 build of ``build/reference``, gives the
+registers' insertion delay (min, mean, max) and their spread:
+
+=======================  =============================  =============================
+clock, corner            1.1 (13,173 / 84 registers)    1.2 (13,307 / 90 registers)
+=======================  =============================  =============================
+clk, SS                  345.6 / 371.4 / 406.9, 61.4    320.3 / 348.9 / 383.0, 62.6
+clk, TT                  237.4 / 258.9 / 286.9, 49.5    225.3 / 246.4 / 273.6, 48.4
+clk, FF                  177.6 / 196.6 / 221.0, 43.3    165.4 / 189.1 / 212.0, 46.6
+apb_pclk, SS             82.2 / 83.0 / 83.9, 1.7        83.3 / 84.1 / 84.9, 1.5
+=======================  =============================  =============================
+
+The spread of ``clk`` rose by 1.2 ps at SS and 3.3 ps at FF, and sign-off's port registers' offset
+from the mean by 2.0 ps at SS (26.3 against 24.3 ps). These figures compare whole trees, which
+also changed with the macro branches, so they do not isolate the spares' share. The spares'
+flip-flops take 257.9 uW of clock power at TT (spare report).
+
 Spares
 ------
 
@@ -117,9 +138,6 @@ Spares
 figure                      1.2 frozen              1.2 ECO
 ==========================  ======================  ======================
 groups, cells               70, 1,190               70, 1,190
-by type                     140 each of NAND2x1, NOR2x1, INVx2 and SDFHx2, 70 each of
-                            AOI21x1, OAI21x1, AOI22x1, NAND3x1, NOR3x1, XOR2x1, BUFx4,
-                            TIELOx1 and TIEHIx1, all RVT
 area                        160.2 um2, 1.61%        160.2 um2, 1.51%
 leakage at TT               0.15 uW                 0.15 uW
 flip-flops' clock at TT     257.9 uW                257.9 uW
@@ -130,7 +148,9 @@ control units' maximum      14.3 um                 14.3 um
 data units' maximum         28.9 um (slices)        28.9 um (slices)
 ==========================  ======================  ======================
 
-The distance per unit (median, 95th percentile, maximum) is in r30's record and unchanged.
+By type, in both builds: 140 each of NAND2x1, NOR2x1, INVx2 and SDFHx2, and 70 each of AOI21x1,
+OAI21x1, AOI22x1, NAND3x1, NOR3x1, XOR2x1, BUFx4, TIELOx1 and TIEHIx1, all RVT. The distance per
+unit (median, 95th percentile, maximum) is in r30's record and unchanged.
 
 Targets of 1.2
 --------------
@@ -138,7 +158,8 @@ Targets of 1.2
 * Every locked limit and goal passes in both builds, with the release bars (above).
 * Own checks on both final netlists and the ECO's own targets pass; no spare is banned or moved.
 * Spares 1.61% / 1.51% of the cell area, control units within 14.3 um.
-* Setup +58.5 / +33.5 ps (at least 1.0's +13.4 / +9.5 ps); hold +4.9 / +4.3 ps.
+* Setup +58.5 / +33.5 ps (at least 1.0's +13.4 / +9.5 ps); hold +4.9 / +4.3 ps. Neither build
+  lands below 1.1's +37.4 / +30.3 ps, so no path needs naming for a loss of more than 5 ps.
 * Hold buffers 1,943 / 2,017 (1.1: 2,109 / 2,116). Cell area without spares 9,763 / 10,424 um2
   (1.1 plus 1%: 9,780 / 10,448).
 * Macro clock lead at SS, frozen build: tables 9.3 to 12.6 ps (aim 5), slices 80.6 to 86.7 ps
