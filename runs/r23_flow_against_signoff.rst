@@ -24,14 +24,14 @@ Results
 
 On r21's close database (``flow/endpoint_slacks.tcl``, then the comparison with r21's sign-off run):
 
-=================  ======  =====  ==============  ===============  =========
-port class         corner  check  flow, SDC first flow, SDC after  sign-off
-=================  ======  =====  ==============  ===============  =========
-ingress inputs     SS      setup  +22.2           +14.7            +13.4
-ingress inputs     FF      hold   +23.7           +23.3            +24.2
-egress outputs     SS      setup  not read        +97.6            +138.9
-egress outputs     FF      hold   not read        +32.5            +47.8
-=================  ======  =====  ==============  ===============  =========
+=================  ======  =====  ===============  ===============  =========
+port class         corner  check  flow, SDC first  flow, SDC after  sign-off
+=================  ======  =====  ===============  ===============  =========
+ingress inputs     SS      setup  +22.2            +14.7            +13.4
+ingress inputs     FF      hold   +23.7            +23.3            +24.2
+egress outputs     SS      setup  not read         +97.6            +138.9
+egress outputs     FF      hold   not read         +32.5            +47.8
+=================  ======  =====  ===============  ===============  =========
 
 A full layout from r21's placement with the new order (cts to close, margins of r21) was then run
 through sign-off's timing alone (``signoff run --only slack`` in a checkout whose ``build/`` held

@@ -48,15 +48,15 @@ Results
 
 Flow minus sign-off in ps, worst endpoint of each class:
 
-========  ===================  ==================  =================  ================
-database  ingress setup at SS  ingress hold at FF  egress setup at SS egress hold at FF
-========  ===================  ==================  =================  ================
-base      +5.7                 +1.2                -46.7              -21.4
-base (1)  +5.7                 +1.2                +2.3               -0.0
-A         -1.7                 +1.2                -10.2              +2.2
-B         +1.7                 +3.7                -1.4               +1.8
-D         +2.6                 +3.9                -7.8               +2.3
-========  ===================  ==================  =================  ================
+========  ===================  ==================  ==================  =================
+database  ingress setup at SS  ingress hold at FF  egress setup at SS  egress hold at FF
+========  ===================  ==================  ==================  =================
+base      +5.7                 +1.2                -46.7               -21.4
+base (1)  +5.7                 +1.2                +2.3                -0.0
+A         -1.7                 +1.2                -10.2               +2.2
+B         +1.7                 +3.7                -1.4                +1.8
+D         +2.6                 +3.9                -7.8                +2.3
+========  ===================  ==================  ==================  =================
 
 (1) the base database read by ``flow/port_budgets.tcl`` in the stages' new form.
 
