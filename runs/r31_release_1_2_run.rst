@@ -46,9 +46,10 @@ No step failed. Excerpts of the log:
   release comparison rejects a spare off its listed place
 
 ``record`` compared every recorded figure with ``runs/signoff.csv`` and found all within its
-tolerance in both builds. Beyond that, the run's ``close.def``, ``eco.def``, ``close.v``,
-``eco.v``, spare list, LEF and Liberty views, and every report named below, are byte for byte
-those of r30.
+tolerance in both builds. Beyond that, the run's ``close.def``, ``eco.def``, ``close.v`` and
+``eco.v``, all 62 files of ``build/flow/reports`` and every view of both builds but the GDS are
+byte for byte those of r30. The GDS files hold the same 12,115,735 and 12,896,175 records as r30's
+and differ only in the dates of 294 and 248 library and structure headers.
 
 Checks that were not applicable, with sign-off's reasons:
 

@@ -52,7 +52,8 @@ four-state reset, SLVT share), the kit test and the ECO's own targets with their
 reports with their self-tests, the views of both builds with their read-back, and the comparison
 with release 1.1 (die, 10 macros, 6,747 other fixed cells, 1,161 pins and 121,855 supply shapes
 the same, 1,190 spares as listed, LEF equal) with its self-test all passed. r31's DEFs, netlists,
-views and reports are byte for byte r30's.
+62 reports and views other than the GDS are byte for byte r30's; its GDS files differ from r30's
+only in the dates of the library and structure headers.
 
 | target | specification | 1.1 frozen (r27) | 1.1 ECO (r27) | 1.2 frozen (r30) | 1.2 ECO (r30) |
 |---|---|---|---|---|---|
