@@ -59,6 +59,17 @@ $(SYNTH_NETLIST): $(call stamp,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(SS_LIB
 	  $(SYNTH_CMD) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/cell_count.txt
 
+# $(call run_synthesis,RTL_FILES,OUT_DIR) synthesizes other sources, such as a patched copy, with
+# the same script and libraries.
+define run_synthesis
+	@mkdir -p $(2)
+	rm -rf $(2)/$(TOP).v $(2)/stages
+	SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(2) \
+	  RTL_FILES="$(1)" FUNC_SDC=$(FUNC_SDC) SYNTH_THREADS=$(SYNTH_THREADS) RESEQ_DEPTH=$(RESEQ_DEPTH) \
+	  $(SYNTH_CMD) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@cat $(2)/cell_count.txt
+endef
+
 # EQUIVALENCE
 # The synthesized netlist by default; the layout names its last netlist in EQUIV_NETLIST.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
