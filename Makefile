@@ -42,6 +42,9 @@ include tools/tools.mk
 # kit update for the ECO, ahead of the layout stages that read it
 include eco/kit.mk
 
+# patched sources of release 1.3, applied to a copy
+include eco/metal.mk
+
 # layout stages and the hand-off views
 include flow/flow.mk
 include flow/views.mk

@@ -328,7 +328,8 @@ APB reset alone (``apb_presetn`` low, ``rst_n`` high):
   ``apb_pclk`` edge up to the second one that samples ``apb_presetn`` low completes normally.
   ``apb_pready`` falls just after that edge, and no transfer completes at a later edge while
   ``apb_presetn`` is low.
-* The core keeps moving cells with its present ``CTRL``, and counters keep counting.
+* The core keeps moving cells with its present ``CTRL``, and counters keep counting. While
+  ``COUNT_HOLD`` is set they stay held, and the bit stays set.
 * A transfer in progress is abandoned. A write that the core had already performed keeps its
   effect, and one that it had not is lost. A write therefore acts once or not at all.
 * The first transfer after ``apb_presetn`` rises completes normally. It can take extra wait
@@ -355,7 +356,8 @@ that handshake ends. A master must rely only on ``apb_pready``.
   ``apb_pslverr`` high.
 * Any write to a counter clears it and ends without error, whatever the write data. An event in
   the cycle of the clear counts after it, and the counter then reads 1.
-* Bits of ``CTRL`` above bit 3 read 0 and ignore writes without error.
+* Bits of ``CTRL`` above bit 4 read 0 and ignore writes without error. Release 1.2 has no bit 4,
+  and ignores bits above bit 3 in the same way.
 * A change of ``CTRL`` has taken effect on the ports by the time its write transfer completes.
 
 Registers
@@ -380,7 +382,7 @@ Registers
      - RW
      - 0x0000_000F
      - bit 0 ingress 0 enable, bit 1 ingress 1 enable, bit 2 egress 0 enable, bit 3 egress 1
-       enable
+       enable, bit 4 ``COUNT_HOLD`` (release 1.3)
    * - 0x008
      - ``SCRATCH``
      - RW
@@ -430,9 +432,10 @@ Registers
 Every other offset is unmapped.
 
 * The counters are 32 bits wide and wrap. A read includes all events that completed before the
-  transfer began, and none that completed after it ended.
+  transfer began, and none that completed after it ended, except the events that the counter hold
+  drops (release 1.3, below).
 * After a clearing write, a counter holds the events since the core performed the write, which
-  lies between the start and the end of that transfer.
+  lies between the start and the end of that transfer, less those dropped by the hold.
 * ``SLICE_OCC[s]`` counts a cell from its admission edge until the edge at which its read enters
   the slice.
 * ``QUEUE_FILL[q]`` counts a cell from its admission edge until its read is claimed. A cell read
@@ -440,3 +443,44 @@ Every other offset is unmapped.
   count.
 * When no cell moves, the sum of ``QUEUE_FILL`` exceeds the sum of ``SLICE_OCC`` by the cells held
   in the resequencers, and a full buffer shows 256 in each ``SLICE_OCC``.
+
+Counter hold
+------------
+
+Release 1.3 adds bit 4 of ``CTRL``, ``COUNT_HOLD``. The six event counters cannot be read at one
+instant, since each read is a transfer of its own while cells keep moving. While ``COUNT_HOLD`` is
+1 the six counters keep their values and the events of that time are dropped, not counted later.
+The bit resets to 0, so ``CTRL`` still resets to 0x0000_000F.
+
+Let W be the ``clk`` edge at which the core performs the write that sets the bit, and R the edge
+at which it performs the write that clears it. Each lies between the start and the end of its
+transfer, as for any write.
+
+* An event at an edge up to W - 1 is counted. An event at edges W to R - 1 is dropped, so an event
+  at the edge that performs the setting write is not counted. Counting resumes with the events at
+  edge R.
+* An event of ``IN*_CELLS`` and ``OUT*_CELLS`` is a cell transfer on its port, at the edge of the
+  transfer. An event of ``OUT*_AHEAD`` is a read of the cell behind the head, at the edge at which
+  that read enters the slice, one edge after its claim.
+* A write to a counter during the hold clears it, and the counter reads 0 until the release. Unlike
+  a clear without the hold, no event in the clearing cycle counts.
+* ``CTRL`` reads the bit back in bit 4. A write of the bit that keeps its value changes nothing.
+* A core reset alone clears the bit, with the counters, from edge S + 2. An APB reset alone keeps
+  the bit and the held counters.
+* The first transfer after either reset ends acts as described in the reset section, also when it
+  accesses ``CTRL`` or a counter.
+
+Every write to ``CTRL`` sets the four enables and the hold together, so software changes ``CTRL``
+by read-modify-write. A write of 0xFFFF_FFF0 disables all four ports and sets the hold, which a
+1.2 block ignored. A consistent interval is taken in four steps:
+
+#. Set the hold (read ``CTRL``, write it back with bit 4 set).
+#. Read the six counters.
+#. Clear the six counters.
+#. Release the hold (write ``CTRL`` back with bit 4 clear).
+
+All six counters then count from the same edge R. Taken on an empty block, the sum of
+``IN0_CELLS`` and ``IN1_CELLS`` equals the sum of ``OUT0_CELLS`` and ``OUT1_CELLS`` whenever the
+block is empty again. Events during a hold are lost and the sums then disagree until the
+counters are cleared: cells accepted during a hold leave the egress sum above the ingress sum
+once they leave, and cells that leave during a hold leave it below.
