@@ -55,6 +55,9 @@ include flow/spare_patch.mk
 include scripts/checks.mk
 include scripts/eco_checks.mk
 
+# release 1.3: the metal-only patch on the ECO layout
+include flow/metal.mk
+
 # RTL CHECKS
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module $(TOP) $(RTL_FILES) $(MODEL_FILES)

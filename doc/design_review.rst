@@ -365,3 +365,137 @@ S14 and S15 by a trial patch on the close database.
      - minor
      - The plan asks for timing of the patched layout before its sign-off.
      - not yet run: r29 timed the new path alone (+741.1 ps setup at SS, +32.4 ps hold at FF)
+
+Release 1.3 plan
+----------------
+
+The counter hold of release 1.3 and its metal-only patch were reviewed against the specification,
+the plan and release 1.2. Items C1 to C10 were found in the plan before the patch was written,
+and items C11 to C16 by a review of the written specification, plan and patch that worked the
+gates of the patch through the netlist of 1.2's ECO layout, and the patch's timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The plan edited the RTL and bench in place. Make would then synthesize the new RTL, global
+       placement and the spare groups would move, and make would no longer rebuild the database that
+       1.3 is patched on. The frozen and ECO configurations would fail ``rtl`` and gate simulation
+       on it.
+     - serious
+     - The RTL, bench and scripts stay 1.2's and the bench stays locked. The RTL, reference-model
+       and bench changes are patches in ``eco/`` applied to a copy, whose ``design.json`` and
+       synthesis the metal configuration reads. The base is the project's own ``make final eco``,
+       checked against 1.2's hashes, and ``make signoff`` runs all three configurations.
+     - the hash check before the patch (``make metal``); the release run of 1.3, not yet run
+   * - C2
+     - Events during a hold are dropped. A hold while the egress ports drain 300 cells leaves
+       ``OUT0_CELLS + OUT1_CELLS`` and ``IN0_CELLS + IN1_CELLS`` 300 apart on an empty block from then
+       on.
+     - serious
+     - The specification states the drop and the interval sequence: set the hold, read all six,
+       clear all six, release.
+     - ``+test=registers`` of the copy: equal sums on an empty block after the sequence with unequal
+       traffic
+   * - C3
+     - The bench already has twelve runs, sign-off's maximum, and the core edge that performs a
+       write is not visible at the ports.
+     - minor
+     - The new cases join the ``registers``, ``core_reset`` and ``apb_reset`` runs, and the hold is
+       checked as one common edge inside the write's transfer.
+     - the copy's bench in the metal sign-off
+   * - C4
+     - The plan gave 332 and 522 ps inside the block for the port paths, without the 30 ps
+       uncertainty, and said that all six event registers take pins. The two ``AHEAD`` events come
+       from internal registers.
+     - minor
+     - 302 and 492 ps, and four event registers take pins.
+     - none needed
+   * - C5
+     - 1.2 ignored ones in ``CTRL[31:4]``, and its bench writes 0xFFFF_FFF0 and 0xFFFF_FFF5. On 1.3
+       such writes set the hold, and any whole-word write that changes an enable rewrites it.
+     - minor
+     - The specification and the integration notes require a read-modify-write of ``CTRL``. The
+       bench's checks change only as 1.3's specification needs.
+     - ``+test=registers`` of the copy
+   * - C6
+     - The release comparison reads macros, fixed cells and the listed spares only, so it does not
+       compare every cell's master and place.
+     - minor
+     - ``base_layers`` in the metal configuration's ``[frozen]`` does, and its cell figures carry
+       the target.
+     - ``frozen`` in the metal sign-off
+   * - C7
+     - Sign-off draws the mutants from the text, so the plan cannot put the new logic among them.
+     - minor
+     - The new logic is covered by tests and coverage, and the run record says whether the draw hit
+       it.
+     - the release run record of 1.3, not yet run
+   * - C8
+     - ASAP7's DRC checks a fifth of the windows on this die, so the changed wiring may go
+       unchecked.
+     - minor
+     - The run record says whether the checked windows hold the changed wiring.
+     - the release run record of 1.3, not yet run
+   * - C9
+     - The views are written from a database, the patch yields a DEF, and the spares' dont_touch
+       marks live in the database only.
+     - minor
+     - The patched DEF is read into a database with the marks set again on the spares that stay and
+       on their tie nets.
+     - ``make metal`` (``flow/metal_db.tcl``), the views of the patched layout read back
+   * - C10
+     - The table's M rows (the ordering models) collide with a new M prefix.
+     - minor
+     - This review's rows take the prefix C.
+     - this table
+   * - C11
+     - The first patch kept the hold uninverted in one flip-flop of group 15, whose inverter drove
+       seven gates over 40 um. Its path to ``count[159]`` missed setup at SS by 31.8 ps and to
+       ``count[95]`` by 26.7 ps, and three more kept 3 to 9 ps. The event paths themselves lose
+       about 60 ps to the NOR and inverter. A buffer or an inverter pair cannot mend such a miss.
+     - serious
+     - The hold is stored inverted and cloned into three flip-flops beside the event gates, so each
+       QN gives the hold to its gates through no more gates than the event takes.
+     - ``make metal-timing`` (r32): worst setup through a changed net 38.7 ps at SS, hold 33.0 ps at
+       FF
+   * - C12
+     - The bench and model patches were empty, so ``+test=registers`` failed on 1.3 (``CTRL`` read
+       0x0000_0010 after the write of 0xFFFF_FFF0) and no test exercised the hold.
+     - serious
+     - The bench and model patches add the hold cases and change the two ``CTRL`` checks as 1.3
+       needs.
+     - the copy's bench (``make metal-bench``)
+   * - C13
+     - The plan said that no net but the cut ones changes. The patch also routes again the nets that
+       gain loads (the clock gate enable, ``SCRATCH`` bit 4's data, the ``CTRL`` decode, three QN
+       nets) and three tie nets, 32 nets in all.
+     - minor
+     - The plan lists the nets that gain loads and the tie nets.
+     - ``build/metal/patch/changed_nets.txt`` of ``make metal``
+   * - C14
+     - The specification said that a hold while cells drain leaves the egress sum above the ingress
+       sum. Cells accepted before the hold that leave during it leave it below, so the statement
+       held in one direction only. The register table's rules on what a read includes did not
+       mention the hold.
+     - minor
+     - Both directions are stated, and the two rules name the events that the hold drops.
+     - ``doc/interface.rst``
+   * - C15
+     - The edge of an ``OUT*_AHEAD`` event was undefined. The event register takes a read ahead one
+       edge after its claim, so by claim edge the hold covers W - 1 to R - 2.
+     - minor
+     - An ``AHEAD`` event's edge is the one at which its read enters the slice, one edge after the
+       claim.
+     - ``doc/interface.rst``
+   * - C16
+     - The timing step of the patch scaled the slacks by 10^12, so its table could not be read.
+     - minor
+     - The slacks are printed in ps as the timer gives them.
+     - ``make metal-timing`` (r32)

@@ -736,6 +736,118 @@ power and stay. The ECO proceeds as follows (``make spare-patch-trial`` runs it 
 
 The ECO build keeps every spare at the same place, so the same procedure serves both builds.
 
+Metal-only change of release 1.3: the counter hold
+--------------------------------------------------
+
+Release 1.3 adds ``COUNT_HOLD``, bit 4 of ``CTRL`` (doc/interface.rst, "Counter hold"), on 1.2's
+kit-updated layout, which is the layout that goes to manufacture. The frozen design's RTL, bench
+and scripts stay as they are, so make still rebuilds 1.2's databases. The RTL, reference-model and
+bench changes are patches in ``eco/`` that make applies to a copy (``build/metal/src``) with its own
+``design.json``, and the metal configuration signs off that copy against the patched layout.
+
+Logic at the registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's equivalence compares register by register, so the patched RTL states the change where
+the patch makes it:
+
+* ``count_hold_n`` is a register on ``clk`` with an enable of its own, loaded with the inverse of
+  write data bit 4 on a ``CTRL`` write and set by the core reset. The spare flip-flops run on the
+  free clock, so it does not sit behind the ``CTRL`` clock gate. It holds the bit inverted, so that
+  a flip-flop's QN gives the hold itself to the event gates.
+* ``event_counted = event_q & count_hold_n`` feeds the six counters, on both the count and the clear
+  path. The hold acts after the event registers. Four of them take port pins
+  (``in*_valid & in*_ready`` and ``out*_valid & out*_ready``), which leave 302 ps (952 - 620 - 30)
+  and 492 ps (952 - 430 - 30) inside the block, and a gate before them would cost port slack. The
+  two ``AHEAD`` events come from internal registers.
+* The read multiplexer returns ``~count_hold_n`` in bit 4 of ``CTRL``.
+
+Each counter is a ripple incrementer, and its path from the event register to the top bit had
+about 100 ps of setup slack at SS on 1.2's ECO layout. The NOR and inverter that the hold adds
+cost about 60 ps of it. A first patch kept ``count_hold`` uninverted in one flip-flop, whose
+inverter drove seven gates over 40 um, and its path to ``count[159]`` missed setup by 31.8 ps
+(``make metal-timing``). So the register is stored inverted and cloned into three flip-flops,
+each beside the event gates that it serves, which gives the hold the same two gates to the
+counters as the event itself.
+
+Because the hold gates ``event_q``, which the counter takes one edge after the port transfer, the
+setting write's own edge W drops the transfer at W and counts the one at W - 1. The release edge R
+drops the transfer at R - 1 and counts the one at R.
+
+The patch
+~~~~~~~~~
+
+``eco/count_hold_patch.txt`` lists each spare pin and the net that it joins. Net names are those
+of 1.2's ECO netlist, which ``eco/release_1_2.sha256`` pins: the patch stops before it connects
+anything if a DEF or netlist of the base differs. The three hold flip-flops take groups 15 and 6 on ``clk``,
+and the next state takes group 15. The events of the two ingress counters take group 15, those
+of ``OUT0_CELLS`` and ``OUT1_CELLS`` and the read-back take group 2, and those of the ``AHEAD``
+counters group 6. Group 2 serves the APB bridge and its flip-flops run on ``apb_pclk``, so only
+its gates are used, with the hold from the second flip-flop of group 6.
+
+==================== ========== ======================================================================
+spare                master     pins and nets
+==================== ========== ======================================================================
+``g015_inv_0``       INVx2      A ``_033294_`` (enable of the ``CTRL`` clock gate), Y ``count_hold_keep``
+``g015_aoi22_0``     AOI22x1    A1 ``_033294_``, A2 ``_033325_`` (data of ``SCRATCH`` bit 4, write data
+                                with the reset), B1 ``count_hold_keep``, B2 hold (QN of
+                                ``g015_flop_0``), Y ``count_hold_n_d``
+``g015_flop_0``      SDFHx2     D ``count_hold_n_d``, QN to the ingress event gates
+``g006_flop_0``      SDFHx2     D ``count_hold_n_d``, QN to the ``AHEAD`` event gates
+``g006_flop_1``      SDFHx2     D ``count_hold_n_d``, QN to the gates of group 2
+``g015_nor2_0``      NOR2x1     A ``_013199_`` (QN of ``event_q[0]``), B hold, Y ``event_counted_0``
+``g015_nand2_0``     NAND2x1    A and B ``event_counted_0``, Y ``event_counted_n_0``, which takes the
+                                counter's loads ``_064014_/A`` and ``_080035_/B3``
+``g015_nor2_1``      NOR2x1     A ``_013200_`` (``event_q[1]``), B hold, Y ``event_counted_1``
+``g015_nand2_1``     NAND2x1    A and B ``event_counted_1``, Y ``event_counted_n_1``, loads
+                                ``_064015_/A`` and ``_080054_/B3``
+``g002_nor2_0``      NOR2x1     A ``_000889_`` (``event_q[2]``), B hold, Y ``event_counted_2``
+``g002_inv_0``       INVx2      Y ``event_counted_n_2``, loads ``_069967_/A2``, ``_069968_/C``,
+                                ``_073588_/B``
+``g002_nor2_1``      NOR2x1     A ``net997`` (``event_q[3]`` after its buffer), B hold,
+                                Y ``event_counted_3``
+``g002_inv_1``       INVx2      Y ``event_counted_n_3``, loads ``_060435_/A2``, ``_067493_/A``,
+                                ``_072887_/B``
+``g006_nor2_0``      NOR2x1     A ``_000891_`` (``event_q[4]``), B hold, Y ``event_counted_4``
+``g006_inv_0``       INVx2      Y ``event_counted_n_4``, loads ``_063707_/A`` and ``_079870_/B3``
+``g006_nor2_1``      NOR2x1     A ``_000892_`` (``event_q[5]``), B hold, Y ``event_counted_5``
+``g006_inv_1``       INVx2      Y ``event_counted_n_5``, loads ``_063708_/A`` and ``_079894_/B3``
+``g002_nand2_0``     NAND2x1    A and B ``_039913_``, Y ``read_terms_4``
+``g002_aoi21_0``     AOI21x1    A1 hold, A2 ``_029702_`` (decode of offset 0x004), B ``read_terms_4``,
+                                Y ``read_terms_4_n``, which takes ``_082100_/C2`` from ``_039913_``
+==================== ========== ======================================================================
+
+* The event registers' QN nets keep their scan links. ``_039913_`` is an AND of inverted read
+  terms of bit 4 inside the OR term that the core reset forces, so a read in reset still returns 0.
+* Ties broken: every input of the 19 spares above leaves its group's tie net, the three
+  flip-flops' D inputs included. Nets cut: the six event nets and ``_039913_`` lose the loads listed.
+  Nets that gain loads: ``_033294_``, ``_033325_``, ``_029702_`` and the three hold flip-flops' QN
+  nets, which keep their scan links. With the 16 new nets and the tie nets of groups 2, 6 and 15,
+  32 nets are routed again (``build/metal/patch/changed_nets.txt``). No other net changes.
+* Distances, from the middle of each used group (um): group 15 lies 5.6 and 6.3 from
+  ``event_q[0]`` and ``event_q[1]``, 5.9 from the driver of the clock gate's enable, 8.3 from
+  ``scratch[4]`` and 6.6 to 26.7 from the registers of ``IN0_CELLS`` and ``IN1_CELLS``. Group 2 lies 8.7
+  from ``event_q[2]``, 5.5 from the read multiplexer cell ``_082100_``, 3.5 from ``reg_rdata[4]`` and
+  4.6 to 22.2 from the registers of ``OUT0_CELLS`` and ``OUT1_CELLS``. ``event_q[3]`` sits at the east
+  egress, 111.5 from group 2, and its buffer ``rebuffer997`` already carries the event to the
+  counter. Group 6 lies 11.3 and 12.1 from ``event_q[4]`` and ``event_q[5]`` and 3.4 to 12.3 from the
+  registers of the ``AHEAD`` counters.
+* Each changed net is routed whole on M2 to M7 and V1 to V6 with every other wire held, with the
+  updated kit's layer RC. No cell is added, removed, moved or resized. A setup or hold miss on a
+  patched path is mended with unused spares (a buffer, an inverter pair) or wiring.
+
+Stages
+~~~~~~
+
+``make metal`` checks the base against its hashes, connects the spares in the ECO database
+(``flow/metal_eco_connect.tcl``), routes the changed nets (``flow/metal_eco_route.tcl``), splices their
+wiring into a copy of the ECO DEF and checks that nothing else changed (``scripts/metal_eco_def.py``),
+and reads the patched DEF into a database (``flow/metal_db.tcl``). A DEF carries no dont_touch
+marks, so that session sets them again on the spares that stay spare and on the 70 tie nets. The
+views, the spare list with the function of each used spare, and a later metal-only change start
+from that database. ``make metal-timing`` times each changed net's worst setup and hold path at SS
+and FF in both modes, one session each, against the same paths on the base.
+
 Verification
 ------------
 

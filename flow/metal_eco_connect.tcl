@@ -5,18 +5,22 @@ set patch_dir  $::env(SPARE_PATCH_BUILD)
 set base_stage [expr {[info exists ::env(SPARE_BASE_STAGE)] ? $::env(SPARE_BASE_STAGE) : "close"}]
 file mkdir $patch_dir
 
+if {[is_eco_stage $base_stage]} {
+  use_updated_kit
+}
 read_db $build_dir/$base_stage.odb
 set block [ord::get_db_block]
 
 # PATCH
-# One connection a line: instance, pin, net. A net that does not exist yet is created.
+# One connection a line: instance, pin, net. A net that does not exist yet is created. A line
+# "serves INSTANCE TEXT" names a spare's new function for the spare list.
 set connections {}
 set handle [open $patch_file]
 set line_number 0
 foreach line [split [read $handle] "\n"] {
   incr line_number
   set line [string trim [regsub {#.*$} $line ""]]
-  if {$line eq ""} {
+  if {$line eq "" || [string match "serves *" $line]} {
     continue
   }
   if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> inst_name pin_name net_name]} {

@@ -1,6 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set patch_dir $::env(SPARE_PATCH_BUILD)
+set base_stage [expr {[info exists ::env(SPARE_BASE_STAGE)] ? $::env(SPARE_BASE_STAGE) : "close"}]
+
+# A patch on the ECO's database routes with the updated kit's layer RC.
+if {[is_eco_stage $base_stage]} {
+  use_updated_kit
+}
 
 # Held nets made special in a session read from the database crash the router, so this
 # session reads the DEF.
@@ -57,6 +63,7 @@ foreach net [$block getNets] {
 puts "metal ECO: $held nets held with $held_shapes shapes, [dict size $changed] nets to route"
 
 # ROUTE THE CHANGED NETS
+set_rc
 set_routing_layers -signal $route_min-$route_max -clock $clock_min-$route_max
 global_route
 route_until_clean $patch_dir/route_drc.rpt

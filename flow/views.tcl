@@ -29,6 +29,57 @@ proc read_design {} {
   read_db $build_dir/$stage.odb
 }
 
+# SPARES IN USE
+# A metal-only change names the function that each spare it uses now serves ("serves" lines of
+# its patch file). Those spares are marked in the list, which then counts the spares left by
+# function and by group.
+proc mark_spare_uses {file patch_file} {
+  set uses [dict create]
+  set handle [open $patch_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^serves\s+(\S+)\s+(.+)$} [string trim $line] -> name function]} {
+      dict set uses $name [string trim $function]
+    }
+  }
+  close $handle
+  if {![dict size $uses]} {
+    error "$patch_file names no spare in use"
+  }
+
+  set handle [open $file]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set marked {}
+  set left_by_function [dict create]
+  set left_by_group [dict create]
+  foreach line $lines {
+    set name [lindex $line 0]
+    if {[dict exists $uses $name]} {
+      lappend marked "$line serves [dict get $uses $name]"
+      dict unset uses $name
+      continue
+    }
+    lappend marked $line
+    if {![regexp {^[^_]+_(g[0-9]+)_([a-z0-9]+)} $name -> group function]} {
+      error "spare $name is not named by group and function"
+    }
+    dict incr left_by_function $function
+    dict incr left_by_group $group
+  }
+  if {[dict size $uses]} {
+    error "spares in use but not in the list: [dict keys $uses]"
+  }
+  set handle [open $file w]
+  puts $handle [join $marked "\n"]
+  puts $handle "# spares left by function: [join [lmap {function count} [lsort -stride 2 [dict get $left_by_function]] {string cat $function " " $count}] {, }]"
+  set groups {}
+  dict for {group count} $left_by_group {
+    lappend groups "$group $count"
+  }
+  puts $handle "# spares left by group: [join [lsort $groups] {, }]"
+  close $handle
+}
+
 proc signal_ports {} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -511,6 +562,9 @@ switch -- $part {
     read_design
     set file $views_dir/${design_name}_spares.txt
     write_spare_list $file
+    if {[info exists ::env(SPARE_USES)] && $::env(SPARE_USES) ne ""} {
+      mark_spare_uses $file $::env(SPARE_USES)
+    }
     set count [llength [split [string trim [read [set handle [open $file]]]] "\n"]]
     close $handle
     puts "spares $file: $count cells"

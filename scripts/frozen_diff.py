@@ -444,7 +444,8 @@ def read_spare_list(path):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if len(words) != 6:
+            # a spare in use carries the function that it serves after its six fields
+            if len(words) < 6 or (len(words) > 6 and words[6] != "serves"):
                 raise DefError(f"{path}:{number}: a spare line has six fields")
             spares[words[0]] = (words[1], float(words[2]), float(words[3]), words[4])
     if not spares:

@@ -26,9 +26,10 @@ def read_list(path):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if len(words) != 6:
+            # a spare in use carries the function that it serves after its six fields
+            if len(words) < 6 or (len(words) > 6 and words[6] != "serves"):
                 raise CheckError(f"{path}:{number}: expected six fields, read {len(words)}")
-            name, master, x, y, orient, status = words
+            name, master, x, y, orient, status = words[:6]
             if name in spares:
                 raise CheckError(f"{path}:{number}: {name} is listed twice")
             spares[name] = (master, float(x), float(y), orient, status)
