@@ -82,8 +82,10 @@ early: $(BUILD)/flow/place.def
 # Every result from the RTL to the merged GDS of the frozen build and of the ECO, the project's own
 # checks on both final netlists, the sign-off command on both layouts, the path-class, hold-buffer,
 # scan-link, macro-lead, spare and ingress-clock reports, the hand-off views of both builds read
-# back, and the comparison with the previous release's abstract. Every step runs, and the target
-# fails at the end if any step failed.
+# back, and the comparison with the previous release's abstract. Then release 1.3's metal-only
+# patch on the ECO layout, with its timing, base-layer XOR, banned-cell and own checks, its
+# sign-off, its views read back and the comparison of its abstract with the ECO build's. Every
+# step runs, and the target fails at the end if any step failed.
 # RECORD=--record writes the figures to runs/.
 RECORD ?=
 ECO_CONFIG := signoff/$(TOP)_eco.toml
@@ -103,11 +105,18 @@ signoff: final eco
 	$(MAKE) --no-print-directory views views-eco views-check && \
 	  $(MAKE) --no-print-directory views-check VIEW_STAGE=eco VIEW_PLATFORM=$(ECO_PLATFORM) || failed="$$failed views"; \
 	$(MAKE) --no-print-directory release-compare release-compare-selftest || failed="$$failed release-compare"; \
+	$(MAKE) --no-print-directory metal-synth metal metal-base-selftest metal-timing metal-xor metal-banned \
+	  || failed="$$failed metal"; \
+	$(MAKE) --no-print-directory metal-checks || failed="$$failed metal-checks"; \
+	signoff run $(METAL_CONFIG) -j $(THREADS) $(RECORD) || failed="$$failed signoff-metal"; \
+	$(MAKE) --no-print-directory views-metal && \
+	  $(MAKE) --no-print-directory views-check VIEW_STAGE=$(METAL_STAGE) VIEW_PLATFORM=$(ECO_PLATFORM) && \
+	  $(MAKE) --no-print-directory metal-compare || failed="$$failed metal-views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: both sign-offs and all own checks passed"
+	echo "make signoff: all three sign-offs and all own checks passed"
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants place place-constraints place-constraints-selftest place-check place-check-selftest early equiv checks checks-selftest depth
+ci: bench mutants metal-bench place place-constraints place-constraints-selftest place-check place-check-selftest early equiv checks checks-selftest depth
 
 clean:
 	rm -rf $(BUILD)/*

@@ -371,8 +371,9 @@ Release 1.3 plan
 
 The counter hold of release 1.3 and its metal-only patch were reviewed against the specification,
 the plan and release 1.2. Items C1 to C10 were found in the plan before the patch was written,
-and items C11 to C16 by a review of the written specification, plan and patch that worked the
-gates of the patch through the netlist of 1.2's ECO layout, and the patch's timing.
+items C11 to C16 by a review of the written specification, plan and patch that worked the
+gates of the patch through the netlist of 1.2's ECO layout, and the patch's timing, and item C17
+by the XOR of the patched layout's base layers.
 
 .. list-table::
    :header-rows: 1
@@ -461,8 +462,8 @@ gates of the patch through the netlist of 1.2's ECO layout, and the patch's timi
        ``count[95]`` by 26.7 ps, and three more kept 3 to 9 ps. The event paths themselves lose
        about 60 ps to the NOR and inverter. A buffer or an inverter pair cannot mend such a miss.
      - serious
-     - The hold is stored inverted and cloned into three flip-flops beside the event gates, so each
-       QN gives the hold to its gates through no more gates than the event takes.
+     - The hold is stored inverted and cloned into two flip-flops, so each QN gives the hold to its
+       gates through no more gates than the event takes.
      - ``make metal-timing`` (r32): worst setup through a changed net 38.7 ps at SS, hold 33.0 ps at
        FF
    * - C12
@@ -475,7 +476,7 @@ gates of the patch through the netlist of 1.2's ECO layout, and the patch's timi
    * - C13
      - The plan said that no net but the cut ones changes. The patch also routes again the nets that
        gain loads (the clock gate enable, ``SCRATCH`` bit 4's data, the ``CTRL`` decode, three QN
-       nets) and three tie nets, 32 nets in all.
+       nets) and the tie nets, 30 nets in all.
      - minor
      - The plan lists the nets that gain loads and the tie nets.
      - ``build/metal/patch/changed_nets.txt`` of ``make metal``
@@ -499,3 +500,12 @@ gates of the patch through the netlist of 1.2's ECO layout, and the patch's timi
      - minor
      - The slacks are printed in ps as the timer gives them.
      - ``make metal-timing`` (r32)
+   * - C17
+     - The first routing of the patch routed each tie net again whole. Its V1 vias on spares that
+       stay moved, and a V1 via's M1 enclosure (18 x 22 nm) sticks out of an 18 nm horizontal pin
+       bar, so the XOR of M1 against 1.2's ECO GDS found five differences. New vias that stuck out
+       of their pins changed M1 in the same way.
+     - serious
+     - A tie net keeps its wiring but for the V1 vias onto the pins that left it and the wiring
+       that then leads nowhere, and every new V1 via must lie inside its pin.
+     - ``make metal-xor`` (r32): 30 layers up to M1 equal

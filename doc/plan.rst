@@ -766,9 +766,13 @@ Each counter is a ripple incrementer, and its path from the event register to th
 about 100 ps of setup slack at SS on 1.2's ECO layout. The NOR and inverter that the hold adds
 cost about 60 ps of it. A first patch kept ``count_hold`` uninverted in one flip-flop, whose
 inverter drove seven gates over 40 um, and its path to ``count[159]`` missed setup by 31.8 ps
-(``make metal-timing``). So the register is stored inverted and cloned into three flip-flops,
-each beside the event gates that it serves, which gives the hold the same two gates to the
-counters as the event itself.
+(``make metal-timing``). So the register is stored inverted and cloned into two flip-flops of
+group 15, one for the gates of group 15 and one for those of group 2, which gives the hold the
+same two gates to the counters as the event itself. On the way, the ``AHEAD`` events read 4.0 and
+19.4 ps with a NAND3 as an inverter and a NOR3, and 24.8 ps or more with an inverter and an OAI21
+as the NOR. The tightest path left, 16.9 ps at SS, runs from the second flip-flop over 20 um to
+group 2 and on to ``count[95]``, the top bit of ``OUT0_CELLS``. The hold there takes the NOR's A
+input, which read 1.8 ps faster than B.
 
 Because the hold gates ``event_q``, which the counter takes one edge after the port transfer, the
 setting write's own edge W drops the transfer at W and counts the one at W - 1. The release edge R
@@ -779,22 +783,24 @@ The patch
 
 ``eco/count_hold_patch.txt`` lists each spare pin and the net that it joins. Net names are those
 of 1.2's ECO netlist, which ``eco/release_1_2.sha256`` pins: the patch stops before it connects
-anything if a DEF or netlist of the base differs. The three hold flip-flops take groups 15 and 6 on ``clk``,
-and the next state takes group 15. The events of the two ingress counters take group 15, those
-of ``OUT0_CELLS`` and ``OUT1_CELLS`` and the read-back take group 2, and those of the ``AHEAD``
-counters group 6. Group 2 serves the APB bridge and its flip-flops run on ``apb_pclk``, so only
-its gates are used, with the hold from the second flip-flop of group 6.
+anything if a DEF or netlist of the base differs. The two hold flip-flops and the next state take group 15
+on ``clk``. The events of the ingress and ``AHEAD`` counters take group 15, and those of
+``OUT0_CELLS`` and ``OUT1_CELLS`` and the read-back take group 2. Group 2 serves the APB bridge and
+its flip-flops run on ``apb_pclk``, so only its gates are used, with the hold from the second
+flip-flop of group 15. Group 6, which lies among the counters, was tried for the ``AHEAD`` events
+first, but its tie net's wiring, which stays, hems its gates in, and the router left 14 shorts
+there.
 
 ==================== ========== ======================================================================
 spare                master     pins and nets
 ==================== ========== ======================================================================
-``g015_inv_0``       INVx2      A ``_033294_`` (enable of the ``CTRL`` clock gate), Y ``count_hold_keep``
+``g015_nand3_0``     NAND3x1    A, B and C ``_033294_`` (enable of the ``CTRL`` clock gate),
+                                Y ``count_hold_keep``
 ``g015_aoi22_0``     AOI22x1    A1 ``_033294_``, A2 ``_033325_`` (data of ``SCRATCH`` bit 4, write data
                                 with the reset), B1 ``count_hold_keep``, B2 hold (QN of
                                 ``g015_flop_0``), Y ``count_hold_n_d``
-``g015_flop_0``      SDFHx2     D ``count_hold_n_d``, QN to the ingress event gates
-``g006_flop_0``      SDFHx2     D ``count_hold_n_d``, QN to the ``AHEAD`` event gates
-``g006_flop_1``      SDFHx2     D ``count_hold_n_d``, QN to the gates of group 2
+``g015_flop_0``      SDFHx2     D ``count_hold_n_d``, QN to the event gates of group 15
+``g015_flop_1``      SDFHx2     D ``count_hold_n_d``, QN to the gates of group 2
 ``g015_nor2_0``      NOR2x1     A ``_013199_`` (QN of ``event_q[0]``), B hold, Y ``event_counted_0``
 ``g015_nand2_0``     NAND2x1    A and B ``event_counted_0``, Y ``event_counted_n_0``, which takes the
                                 counter's loads ``_064014_/A`` and ``_080035_/B3``
@@ -808,10 +814,12 @@ spare                master     pins and nets
                                 Y ``event_counted_3``
 ``g002_inv_1``       INVx2      Y ``event_counted_n_3``, loads ``_060435_/A2``, ``_067493_/A``,
                                 ``_072887_/B``
-``g006_nor2_0``      NOR2x1     A ``_000891_`` (``event_q[4]``), B hold, Y ``event_counted_4``
-``g006_inv_0``       INVx2      Y ``event_counted_n_4``, loads ``_063707_/A`` and ``_079870_/B3``
-``g006_nor2_1``      NOR2x1     A ``_000892_`` (``event_q[5]``), B hold, Y ``event_counted_5``
-``g006_inv_1``       INVx2      Y ``event_counted_n_5``, loads ``_063708_/A`` and ``_079894_/B3``
+``g015_tiehi``       TIEHIx1    H ``spare_g015_tie_high``
+``g015_oai21_0``     OAI21x1    A1 ``_000891_`` (``event_q[4]``), A2 hold, B ``spare_g015_tie_high``,
+                                Y ``event_counted_4``
+``g015_inv_1``       INVx2      Y ``event_counted_n_4``, loads ``_063707_/A`` and ``_079870_/B3``
+``g015_aoi21_0``     AOI21x1    A1 and A2 ``_000892_`` (``event_q[5]``), B hold, Y ``event_counted_5``
+``g015_inv_0``       INVx2      Y ``event_counted_n_5``, loads ``_063708_/A`` and ``_079894_/B3``
 ``g002_nand2_0``     NAND2x1    A and B ``_039913_``, Y ``read_terms_4``
 ``g002_aoi21_0``     AOI21x1    A1 hold, A2 ``_029702_`` (decode of offset 0x004), B ``read_terms_4``,
                                 Y ``read_terms_4_n``, which takes ``_082100_/C2`` from ``_039913_``
@@ -819,29 +827,35 @@ spare                master     pins and nets
 
 * The event registers' QN nets keep their scan links. ``_039913_`` is an AND of inverted read
   terms of bit 4 inside the OR term that the core reset forces, so a read in reset still returns 0.
-* Ties broken: every input of the 19 spares above leaves its group's tie net, the three
-  flip-flops' D inputs included. Nets cut: the six event nets and ``_039913_`` lose the loads listed.
-  Nets that gain loads: ``_033294_``, ``_033325_``, ``_029702_`` and the three hold flip-flops' QN
-  nets, which keep their scan links. With the 16 new nets and the tie nets of groups 2, 6 and 15,
-  32 nets are routed again (``build/metal/patch/changed_nets.txt``). No other net changes.
+* Ties broken: every input of the 18 gates and flip-flops above leaves its group's tie net, the
+  two flip-flops' D inputs included. The tie-high cell of group 15, whose output was open, drives
+  B of ``g015_oai21_0``, which makes the OAI21 a NOR with two PMOS in series against three in a
+  NOR3. Nets cut: the six event nets and ``_039913_`` lose the loads listed.
+  Nets that gain loads: ``_033294_``, ``_033325_``, ``_029702_`` and the two hold flip-flops' QN
+  nets, which keep their scan links. With the 17 new nets and the tie nets of groups 2 and 15, 31
+  nets change (``build/metal/patch/changed_nets.txt``). No other net changes.
 * Distances, from the middle of each used group (um): group 15 lies 5.6 and 6.3 from
-  ``event_q[0]`` and ``event_q[1]``, 5.9 from the driver of the clock gate's enable, 8.3 from
-  ``scratch[4]`` and 6.6 to 26.7 from the registers of ``IN0_CELLS`` and ``IN1_CELLS``. Group 2 lies 8.7
-  from ``event_q[2]``, 5.5 from the read multiplexer cell ``_082100_``, 3.5 from ``reg_rdata[4]`` and
-  4.6 to 22.2 from the registers of ``OUT0_CELLS`` and ``OUT1_CELLS``. ``event_q[3]`` sits at the east
-  egress, 111.5 from group 2, and its buffer ``rebuffer997`` already carries the event to the
-  counter. Group 6 lies 11.3 and 12.1 from ``event_q[4]`` and ``event_q[5]`` and 3.4 to 12.3 from the
-  registers of the ``AHEAD`` counters.
-* Each changed net is routed whole on M2 to M7 and V1 to V6 with every other wire held, with the
-  updated kit's layer RC. No cell is added, removed, moved or resized. A setup or hold miss on a
+  ``event_q[0]`` and ``event_q[1]``, 7.0 and 6.1 from ``event_q[4]`` and ``event_q[5]``, 5.9 from the
+  driver of the clock gate's enable and 8.3 from ``scratch[4]``. Group 2 lies 8.7 from ``event_q[2]``,
+  5.5 from the read multiplexer cell ``_082100_``, 3.5 from ``reg_rdata[4]`` and 4.6 to 22.2 from the
+  registers of ``OUT0_CELLS`` and ``OUT1_CELLS``, and 19.8 from group 15's second flip-flop.
+  ``event_q[3]`` sits at the east egress, 111.5 from group 2, and its buffer ``rebuffer997`` already
+  carries the event to the counter.
+* Each net that gains a pin is routed whole on M2 to M7 and V1 to V6 with every other wire held,
+  with the updated kit's layer RC. A tie net only loses pins. It keeps its wiring but for the V1
+  via onto each pin that left it and the wiring that then leads nowhere, because routed again
+  whole it moved its vias on the spares that stay, and a V1 via's M1 enclosure is 22 nm tall
+  against a horizontal pin bar of 18 nm. For the same reason each new V1 via must lie inside
+  its pin. The first routing of the patch changed M1 in five places by up to 18 x 22 nm. No cell is added, removed, moved or resized. A setup or hold miss on a
   patched path is mended with unused spares (a buffer, an inverter pair) or wiring.
 
 Stages
 ~~~~~~
 
 ``make metal`` checks the base against its hashes, connects the spares in the ECO database
-(``flow/metal_eco_connect.tcl``), routes the changed nets (``flow/metal_eco_route.tcl``), splices their
-wiring into a copy of the ECO DEF and checks that nothing else changed (``scripts/metal_eco_def.py``),
+(``flow/metal_eco_connect.tcl``), cuts the tie nets back (``scripts/metal_eco_def.py prune``), routes
+the nets that gained pins (``flow/metal_eco_route.tcl``), splices their wiring into a copy of the
+ECO DEF and checks that nothing else changed (``scripts/metal_eco_def.py``),
 and reads the patched DEF into a database (``flow/metal_db.tcl``). A DEF carries no dont_touch
 marks, so that session sets them again on the spares that stay spare and on the 70 tie nets. The
 views, the spare list with the function of each used spare, and a later metal-only change start

@@ -11,7 +11,7 @@ METAL_CONFIG   := signoff/$(TOP)_metal.toml
 METAL_SYNTH    := $(METAL_DIR)/synth/$(TOP).v
 METAL_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))' 2>/dev/null)
 
-.PHONY: metal-src metal-synth metal-bench
+.PHONY: metal-src metal-synth metal-bench metal-mutants
 
 metal-src: $(METAL_DESIGN)
 metal-synth: $(METAL_SYNTH)
@@ -25,9 +25,12 @@ $(METAL_DESIGN): $(call stamp,design.json $(METAL_SOURCES) $(METAL_PATCHES) scri
 	done
 	python3 scripts/metal_design.py design.json $(METAL_SRC) $@
 
-# The copy's bench, coverage and mutants, as sign-off runs them on the patched configuration.
+# The copy's bench, and its coverage and mutants, as sign-off runs them on the patched configuration.
 metal-bench: $(METAL_DESIGN) $(KIT_STAMP)
-	signoff run $(METAL_CONFIG) -j $(THREADS) --only design,bench,mutants,coverage -D metal=$(METAL_DIR) --out $(BUILD)/signoff/metal_bench
+	signoff run $(METAL_CONFIG) -j $(THREADS) --only design,bench -D metal=$(METAL_DIR) --out $(BUILD)/signoff/metal_bench
+
+metal-mutants: $(METAL_DESIGN) $(KIT_STAMP)
+	signoff run $(METAL_CONFIG) -j $(THREADS) --only mutants,coverage -D metal=$(METAL_DIR) --out $(BUILD)/signoff/metal_mutants
 
 # The copy is synthesized by the project's synthesis script, for sign-off's equivalence.
 $(METAL_SYNTH): $(METAL_DESIGN) $(call stamp,tools/synth.tcl $(FUNC_SDC) $(SS_LIB_FILES))

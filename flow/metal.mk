@@ -58,14 +58,18 @@ $(METAL_PATCH_DIR)/connected.def: $(call stamp,$(METAL_PATCH) $(METAL_BASE_HASHE
 
 # ROUTE AND SPLICE
 # The changed nets are routed with every other wire held, and only their wiring joins the base DEF.
-$(METAL_PATCH_DIR)/routed.def: $(METAL_PATCH_DIR)/connected.def $(call stamp,flow/metal_eco_route.tcl)
-	$(METAL_ENV) $(PNR_CMD) flow/metal_eco_route.tcl > $(METAL_PATCH_DIR)/route.log 2>&1 || \
+$(METAL_PATCH_DIR)/routed.def: $(METAL_PATCH_DIR)/connected.def $(call stamp,flow/metal_eco_route.tcl scripts/metal_eco_def.py)
+	python3 scripts/metal_eco_def.py prune $< $(METAL_PATCH_DIR)/dropped_vias.txt $(METAL_PATCH_DIR)/connected_pruned.def \
+	  --pins $(METAL_PATCH_DIR)/kept_pins.txt
+	$(METAL_ENV) SPARE_ROUTE_DEF=$(METAL_PATCH_DIR)/connected_pruned.def $(PNR_CMD) flow/metal_eco_route.tcl \
+	  > $(METAL_PATCH_DIR)/route.log 2>&1 || \
 	  { tail -n 30 $(METAL_PATCH_DIR)/route.log; exit 1; }
 	@grep -E '^(metal ECO|detailed route pass)' $(METAL_PATCH_DIR)/route.log
 
 $(METAL_DEF): $(METAL_PATCH_DIR)/routed.def $(call stamp,scripts/metal_eco_def.py)
 	python3 scripts/metal_eco_def.py splice $(FLOW_BUILD)/$(METAL_BASE_STAGE).def $< \
-	  $(METAL_PATCH_DIR)/changed_nets.txt $@.tmp
+	  $(METAL_PATCH_DIR)/changed_nets.txt $@.tmp --dropped $(METAL_PATCH_DIR)/dropped_vias.txt \
+	  --pins $(METAL_PATCH_DIR)/kept_pins.txt
 	python3 scripts/metal_eco_def.py check $(FLOW_BUILD)/$(METAL_BASE_STAGE).def $@.tmp \
 	  $(METAL_PATCH_DIR)/changed_nets.txt --lef $(TECH_LEF) --metals M2-M7 --cuts V1-V6 \
 	  | tee $(METAL_PATCH_DIR)/def_check.txt; exit $${PIPESTATUS[0]}

@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 # DONT_TOUCH
 # A DEF carries no dont_touch marks. The spares that stay spare get theirs again, gates and tie
 # cells as at insertion, and so do the tie nets, so that repair in a later change leaves them
-# alone. The flip-flops were never marked, because the tree builder and the chains rework them.
+# alone. A tie cell in use keeps its mark and so does its net, which repair must not buffer
+# either. The flip-flops were never marked, because the tree builder and the chains rework them.
 proc drives_logic {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
@@ -43,7 +44,11 @@ foreach inst [$block getInsts] {
   }
   if {[string match *_tielo $name] || [string match *_tiehi $name]} {
     $inst setDoNotTouch 1
-    incr marked_cells
+    if {[string match *_tiehi $name] && [drives_logic $inst]} {
+      lappend used_cells $name
+    } else {
+      incr marked_cells
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         [$iterm getNet] setDoNotTouch 1
@@ -62,4 +67,4 @@ foreach inst [$block getInsts] {
 
 save_stage $stage
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $build_dir/$stage.v
-puts "metal database: $marked_cells spare cells and $tie_nets tie nets dont_touch, [llength $used_cells] spares in use"
+puts "metal database: $marked_cells spare cells that stay spare and $tie_nets tie nets dont_touch, [llength $used_cells] spares in use"

@@ -72,8 +72,10 @@ foreach object [concat [dict values $marked_insts] [dict values $marked_nets]] {
 puts $report "dont_touch cleared: [join [concat [dict keys $marked_insts] [dict keys $marked_nets]] {, }]"
 
 # RECONNECT
+set departed [dict create]
 foreach {iterm net} $moves {
   set old_net [$iterm getNet]
+  dict set departed $iterm [expr {$old_net eq "NULL" ? "" : [$old_net getName]}]
   puts $report [format "%s/%s: %s -> %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [expr {$old_net eq "NULL" ? "-" : [$old_net getName]}] [$net getName]]
   if {$old_net ne "NULL"} {
@@ -114,8 +116,86 @@ dict for {name net} $marked_nets {
 puts $report "dont_touch set again: [join $remarked {, }]"
 
 # UNROUTE
-# Every changed net is routed anew in the scratch session, the tie net too, which frees
-# the input that left it of its V1 and M2.
+# A net that gains a pin, or is new, is routed anew in the scratch session. A net that only loses
+# pins, such as a tie net, keeps its wiring but for the V1 vias onto the pins that left it: routed
+# again whole, its vias onto the spares that stay could land elsewhere on their pins, and a via's
+# M1 enclosure would then change M1.
+set gaining [dict create]
+foreach {iterm net} $moves {
+  dict set gaining [$net getName] 1
+}
+
+# Pin shapes in the die, as layer and corners.
+proc pin_rects {iterm} {
+  set transform [[$iterm getInst] getTransform]
+  set rects {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      lappend rects [list [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $rects
+}
+
+proc m1_rects {iterm} {
+  return [lmap rect [pin_rects $iterm] {
+    if {[lindex $rect 0] ne "M1"} continue
+    lrange $rect 1 end
+  }]
+}
+
+set drops [open $patch_dir/dropped_vias.txt w]
+set kept [open $patch_dir/kept_nets.txt w]
+set pins [open $patch_dir/kept_pins.txt w]
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+dict for {name net} $changed_nets {
+  if {[dict exists $gaining $name] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  puts $kept $name
+  # A pin above M1 (XOR2's B is on M2) is reached by wiring on its own layer, which stays.
+  foreach iterm [$net getITerms] {
+    foreach rect [pin_rects $iterm] {
+      if {[lindex $rect 0] ne "M1"} {
+        puts $pins [join [concat $name $rect] " "]
+      }
+    }
+  }
+  foreach {iterm target} $moves {
+    if {[dict get $departed $iterm] ne $name} {
+      continue
+    }
+    set rects [m1_rects $iterm]
+    set found 0
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {![$shape isVia] || [$shape getTechVia] eq "NULL" || [[[$shape getTechVia] getBottomLayer] getName] ne "M1"} {
+        continue
+      }
+      lassign [$shape getViaXY] x y
+      foreach rect $rects {
+        lassign $rect x_min y_min x_max y_max
+        if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+          puts $drops [format "%s %s %s %d %d %s" $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] $x $y \
+            [[$shape getTechVia] getName]]
+          incr found
+          break
+        }
+      }
+    }
+    if {!$found} {
+      error "no V1 via of $name on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+close $drops
+close $kept
+close $pins
+
 set handle [open $patch_dir/changed_nets.txt w]
 dict for {name net} $changed_nets {
   set loads [llength [$net getITerms]]
@@ -123,7 +203,7 @@ dict for {name net} $changed_nets {
   if {$loads < 2} {
     error "net $name is left with $loads pins"
   }
-  if {[$net getWire] ne "NULL"} {
+  if {[dict exists $gaining $name] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   puts $handle $name

@@ -11,12 +11,24 @@ if {[is_eco_stage $base_stage]} {
 # Held nets made special in a session read from the database crash the router, so this
 # session reads the DEF.
 read_lefs
-read_def $patch_dir/connected.def
+read_def [expr {[info exists ::env(SPARE_ROUTE_DEF)] ? $::env(SPARE_ROUTE_DEF) : "$patch_dir/connected.def"}]
 set block [ord::get_db_block]
+
+# A net that only lost pins keeps its wiring, cut back from the pins that left it before this
+# session (scripts/metal_eco_def.py prune), and is held like every other net.
+set kept {}
+if {[file exists $patch_dir/kept_nets.txt]} {
+  set handle [open $patch_dir/kept_nets.txt]
+  set kept [split [string trim [read $handle]] "\n"]
+  close $handle
+}
 
 set changed {}
 set handle [open $patch_dir/changed_nets.txt]
 foreach name [split [string trim [read $handle]] "\n"] {
+  if {$name in $kept} {
+    continue
+  }
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "no net $name in connected.def"
@@ -60,13 +72,35 @@ foreach net [$block getNets] {
   }
   odb::dbWire_destroy $wire
 }
-puts "metal ECO: $held nets held with $held_shapes shapes, [dict size $changed] nets to route"
+puts "metal ECO: $held nets held with $held_shapes shapes, [llength $kept] of them cut back, [dict size $changed] nets to route"
 
 # ROUTE THE CHANGED NETS
 set_rc
 set_routing_layers -signal $route_min-$route_max -clock $clock_min-$route_max
 global_route
-route_until_clean $patch_dir/route_drc.rpt
+
+# A V1 via's M1 enclosure is taller than a horizontal pin bar, so a via that sticks out of its
+# pin changes M1. Every new via onto an M1 pin must lie inside the pin.
+set report_file $patch_dir/route_drc.rpt
+for {set pass 1} {$pass <= 3} {incr pass} {
+  detailed_route -bottom_routing_layer $route_min -top_routing_layer $route_max \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -output_drc $report_file
+  set markers 0
+  set handle [open $report_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $handle
+  puts "detailed route pass $pass left $markers markers"
+  if {$markers == 0} {
+    break
+  }
+}
+if {$markers} {
+  error "detailed route left $markers markers after three calls"
+}
 
 dict for {name net} $changed {
   if {[$net getWire] eq "NULL"} {

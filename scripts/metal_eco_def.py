@@ -56,6 +56,190 @@ def read_net_names(path):
     return names
 
 
+# NETS THAT ONLY LOST PINS
+# Such a net keeps its released wiring, less the V1 via onto each pin that left it.
+def read_dropped(path):
+    kept = {}
+    for number, line in enumerate(read_lines(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 6:
+            raise DefError(f"{path}:{number}: expected net, instance, pin, x, y and via")
+        name, inst, pin, x, y, via = words
+        pins, vias = kept.setdefault(name, ([], []))
+        pins.append((inst, pin))
+        vias.append((int(x), int(y), via))
+    return kept
+
+
+WIRE = re.compile(r"^(\s*)(\+ ROUTED|NEW) (\w+) \( (-?\d+) (-?\d+)(?: -?\d+)? \)"
+                  r"(?: \( (\*|-?\d+) (\*|-?\d+)(?: -?\d+)? \))?(?: (RECT \([^)]*\)|\w+))?( ;)?\s*$")
+VIA_LAYERS = re.compile(r"^VIA(\d)(\d)")
+
+
+def wire_elements(lines, name):
+    """The wiring lines of a net as elements: layer, end points, via layers, patch."""
+    first = next((i for i, line in enumerate(lines) if "+ ROUTED" in line), None)
+    if first is None:
+        raise DefError(f"net {name}: no wiring")
+    elements = []
+    for index in range(first, len(lines)):
+        match = WIRE.match(lines[index])
+        if not match:
+            raise DefError(f"net {name}: unread wiring line: {lines[index].strip()[:80]}")
+        _, _, layer, x1, y1, x2, y2, tail, _ = match.groups()
+        start = (int(x1), int(y1))
+        end = start if x2 is None else (start[0] if x2 == "*" else int(x2), start[1] if y2 == "*" else int(y2))
+        via = None
+        if tail and not tail.startswith("RECT"):
+            layers = VIA_LAYERS.match(tail)
+            if not layers:
+                raise DefError(f"net {name}: via {tail} names no layers")
+            via = (f"M{layers.group(1)}", f"M{layers.group(2)}")
+        elements.append({"line": index, "layer": layer, "start": start, "end": end, "via": via,
+                         "patch": bool(tail and tail.startswith("RECT")), "text": lines[index]})
+    return first, elements
+
+
+def on_segment(point, start, end):
+    return (min(start[0], end[0]) <= point[0] <= max(start[0], end[0]) and
+            min(start[1], end[1]) <= point[1] <= max(start[1], end[1]) and
+            (start[0] == end[0] or start[1] == end[1]))
+
+
+def contacts(element):
+    points = [(element["layer"], element["start"]), (element["layer"], element["end"])]
+    if element["via"]:
+        points += [(layer, element["end"]) for layer in element["via"]]
+    return points
+
+
+def touches(first, second):
+    for layer, point in contacts(first):
+        if layer == second["layer"] and on_segment(point, second["start"], second["end"]):
+            return True
+        if second["via"] and layer in second["via"] and point == second["end"]:
+            return True
+    return False
+
+
+def read_pin_shapes(path):
+    """Shapes above M1 of the pins that stay on a cut-back net: net, layer and corners."""
+    shapes = {}
+    if path is None:
+        return shapes
+    for number, line in enumerate(read_lines(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 6:
+            raise DefError(f"{path}:{number}: expected net, layer and four coordinates")
+        shapes.setdefault(words[0], []).append((words[1], *map(int, words[2:])))
+    return shapes
+
+
+def on_pin(element, shapes):
+    for layer, x_min, y_min, x_max, y_max in shapes:
+        if element["layer"] != layer:
+            continue
+        (x1, y1), (x2, y2) = element["start"], element["end"]
+        if min(x1, x2) <= x_max and max(x1, x2) >= x_min and min(y1, y2) <= y_max and max(y1, y2) >= y_min:
+            return True
+    return False
+
+
+def drop_pins_and_vias(lines, name, pins, vias, pin_shapes=()):
+    """The net less its departed pins, their V1 vias and the wiring that then leads nowhere."""
+    text = "\n".join(lines)
+    for inst, pin in pins:
+        token = f"( {inst} {pin} )"
+        if text.count(token) != 1:
+            raise DefError(f"net {name}: pin {inst}/{pin} found {text.count(token)} times")
+        text = text.replace(token, "", 1)
+    lines = text.split("\n")
+    first, elements = wire_elements(lines, name)
+
+    removed = set()
+    for x, y, via in vias:
+        hits = [i for i, element in enumerate(elements)
+                if element["via"] == ("M1", "M2") and element["end"] == (x, y) and element["text"].find(via) >= 0]
+        if len(hits) != 1:
+            raise DefError(f"net {name}: V1 via at ({x} {y}) found {len(hits)} times")
+        removed.add(hits[0])
+    anchors = {i for i, element in enumerate(elements)
+               if (element["via"] == ("M1", "M2") or on_pin(element, pin_shapes)) and i not in removed}
+    neighbours = {i: {j for j in range(len(elements)) if j != i and (touches(elements[i], elements[j]) or
+                                                                      touches(elements[j], elements[i]))}
+                  for i in range(len(elements))}
+
+    # Dead ends lose their wiring one element at a time: a wire with an end that no other wire
+    # holds, a via with no wire on one of its layers, and a patch with no wire. Patches hold nothing.
+    def holds(j, layer, point):
+        element = elements[j]
+        if element["via"] and layer in element["via"] and point == element["end"]:
+            return True
+        return element["layer"] == layer and on_segment(point, element["start"], element["end"])
+
+    changed = True
+    while changed:
+        changed = False
+        for i, element in enumerate(elements):
+            if i in removed or i in anchors:
+                continue
+            live = neighbours[i] - removed
+            wires = {j for j in live if not elements[j]["patch"]}
+            dead = len(wires) == 0
+            if element["start"] != element["end"]:
+                dead = dead or any(not any(holds(j, element["layer"], point) for j in wires)
+                                   for point in (element["start"], element["end"]))
+            if element["via"] and not dead:
+                dead = any(not any(holds(j, layer, element["end"]) for j in wires) for layer in element["via"])
+            if dead:
+                removed.add(i)
+                changed = True
+
+    # What stays must still join every pin that stays.
+    reached = {min(anchors)} if anchors else set()
+    frontier = list(reached)
+    while frontier:
+        i = frontier.pop()
+        for j in neighbours[i] - removed - reached:
+            reached.add(j)
+            frontier.append(j)
+    if not anchors or not anchors <= reached:
+        raise DefError(f"net {name}: its wiring falls apart once the departed pins' vias are dropped")
+
+    kept = [element for i, element in enumerate(elements) if i not in removed]
+    wiring = []
+    for number, element in enumerate(kept):
+        line = element["text"].rstrip()
+        if line.endswith(" ;"):
+            line = line[:-2].rstrip()
+        line = re.sub(r"^(\s*)(\+ ROUTED|NEW) ", r"\1+ ROUTED " if number == 0 else r"\1NEW ", line)
+        wiring.append(line + (" ;" if number == len(kept) - 1 else ""))
+    return lines[:first] + wiring, len(removed)
+
+
+def prune(args):
+    """A DEF whose nets that only lost pins are cut back as the splice cuts them."""
+    lines = read_lines(args.source)
+    start, end, nets, order = nets_section(lines, args.source)
+    kept = read_dropped(args.dropped)
+    shapes = read_pin_shapes(args.pins)
+    body = []
+    for name in order:
+        if name in kept:
+            net, count = drop_pins_and_vias(nets[name], name, [], kept[name][1], shapes.get(name, ()))
+            print(f"{name}: {count} wiring elements dropped")
+            body.extend(net)
+        else:
+            body.extend(nets[name])
+    with open(args.pruned, "w") as handle:
+        handle.write("\n".join(lines[:start + 1] + body + lines[end:]))
+    return 0
+
+
 # SPLICE
 def splice(args):
     released = read_lines(args.released)
@@ -66,9 +250,14 @@ def splice(args):
         if name not in routed:
             raise DefError(f"{args.routed}: no net {name}")
     added = [name for name in changed if name not in nets]
+    kept = read_dropped(args.dropped) if args.dropped else {}
+    shapes = read_pin_shapes(args.pins)
     body = []
     for name in order + added:
-        body.extend(routed[name] if name in changed else nets[name])
+        if name in kept:
+            body.extend(drop_pins_and_vias(nets[name], name, *kept[name], shapes.get(name, ()))[0])
+        else:
+            body.extend(routed[name] if name in changed else nets[name])
     header = f"NETS {len(order) + len(added)} ;"
     with open(args.patched, "w") as handle:
         handle.write("\n".join(released[:start] + [header] + body + released[end:]))
@@ -225,6 +414,12 @@ def main():
     command = commands.add_parser("splice", help="the routed session's changed nets into a copy of the released DEF")
     for name in ("released", "routed", "nets", "patched"):
         command.add_argument(name)
+    command.add_argument("--dropped", help="net, instance, pin, x, y and via of each V1 via to drop")
+    command.add_argument("--pins", help="shapes above M1 of the pins that stay on those nets")
+    command = commands.add_parser("prune", help="cut back the nets that only lost pins, for the routing session")
+    for name in ("source", "dropped", "pruned"):
+        command.add_argument(name)
+    command.add_argument("--pins", help="shapes above M1 of the pins that stay on those nets")
     command = commands.add_parser("check", help="only the changed nets differ, on the allowed layers")
     for name in ("released", "patched", "nets"):
         command.add_argument(name)
@@ -233,7 +428,7 @@ def main():
     command.add_argument("--cuts", type=layer_range, default=layer_range("V1-V6"))
     args = parser.parse_args()
     try:
-        return splice(args) if args.command == "splice" else check(args)
+        return {"splice": splice, "prune": prune, "check": check}[args.command](args)
     except (DefError, OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 2
