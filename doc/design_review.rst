@@ -364,7 +364,8 @@ S14 and S15 by a trial patch on the close database.
        wiring and both register nets moved from M2 and M3 to M2 to M5, which changes their load.
      - minor
      - The plan asks for timing of the patched layout before its sign-off.
-     - not yet run: r29 timed the new path alone (+741.1 ps setup at SS, +32.4 ps hold at FF)
+     - ``make metal-timing``, a scripted stage since release 1.3 (r32); r29 had timed the trial's
+       new path alone (+741.1 ps setup at SS, +32.4 ps hold at FF)
 
 Release 1.3 plan
 ----------------

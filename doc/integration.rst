@@ -6,9 +6,11 @@ Aosta-PBUF is a flat hard block in ASAP7, one level with top module ``aosta_pbuf
 ports and registers are specified in the interface specification, and its design and floorplan in
 the design specification.
 
-Two builds are handed over. The frozen build is the layout signed off with the installed kit. The
-ECO build is the same layout after the kit update (below), signed off at the same limits with the
-updated kit. A chip that uses the updated kit takes the ECO build's views.
+Three builds are handed over. The frozen build is the layout signed off with the installed kit.
+The ECO build is the same layout after the kit update (below), signed off at the same limits with
+the updated kit. Release 1.3 is the ECO build with a metal-only change, the counter hold
+(below), signed off at the same limits with the updated kit. A chip that uses the updated kit
+takes the views of release 1.3, or those of the ECO build where it does not take the change.
 
 Release 1.2 takes the place of release 1.1 without a change at the chip's level of floorplan: its
 outline, pins and pin order, macros, supply shapes, fixed cells other than the spares and LEF view
@@ -21,8 +23,9 @@ from 1.2's netlist and chain order.
 Views
 -----
 
-``make views`` writes the views of the frozen build into ``build/views/close/``, and ``make
-views-eco`` those of the ECO build into ``build/views/eco/``, each from its signed-off database.
+``make views`` writes the views of the frozen build into ``build/views/close/``, ``make
+views-eco`` those of the ECO build into ``build/views/eco/`` and ``make views-metal`` those of
+release 1.3 into ``build/views/eco_metal/``, each from its signed-off database.
 ``make views-check`` reads them back as the chip would. Views are built, not kept in the
 repository.
 
@@ -213,8 +216,31 @@ rest from ``clk``. The spare flip-flops are on the scan chains and on the clock 
 outputs drive only the chains.
 
 A functional change through the spares changes V1 to V6 and M2 to M7 only, and keeps every layer
-up to M1 (``make spare-patch-trial`` shows the procedure on a trial change, doc/plan.rst gives it).
+up to M1 (``make metal`` makes release 1.3's change so, and doc/plan.rst gives the procedure).
 The block's other views change with it, the LEF view aside.
+
+Release 1.3: the counter hold
+-----------------------------
+
+Release 1.3 adds ``COUNT_HOLD``, bit 4 of ``CTRL``, which holds the six event counters so that
+software can read them as one interval (interface specification, "Counter hold"). It is made on
+the ECO build's layout through 19 spares, and for the chip it changes:
+
+* the netlist and the metal and via layers V1 to V6 and M2 to M7, in 31 nets. Every layer up to M1
+  is the ECO build's, shape for shape (``make metal-xor``), and every cell keeps its master and
+  place.
+* nothing of the abstract. Outline, pins and pin order, macros, fixed cells, supply shapes and the
+  LEF view are the ECO build's (``make metal-compare``), so the chip's floorplan and routing stay.
+* the spare list. ``aosta_pbuf_spares.txt`` of release 1.3 marks each spare in use with
+  ``serves`` and the function that it now serves, and counts the spares left by function and by
+  group. Groups 2 and 15 are partly used, and the tie-high cell of group 15 now drives a gate.
+* the timing views. The Liberty models, SPEF and netlist are written anew from the patched
+  database. The scan chains keep their order and length; the two hold flip-flops were spares on
+  the chains already, so test patterns need only the new netlist's logic.
+* software. A ``CTRL`` write sets the four enables and the hold together, so software must write
+  ``CTRL`` by read-modify-write. A write of 0xFFFF_FFF0, which 1.2 took as "all ports off", also
+  sets the hold on 1.3. Bits above 4 read 0 and ignore writes.
+
 
 Constant outputs
 ----------------

@@ -83,7 +83,8 @@ $(METAL_ODB) $(METAL_NETLIST) &: $(METAL_DEF) $(call stamp,flow/metal_db.tcl)
 	  { tail -n 30 $(METAL_PATCH_DIR)/database.log; exit 1; }
 	@grep -E '^metal database' $(METAL_PATCH_DIR)/database.log
 
-$(METAL_GDS): $(METAL_DEF) $(call stamp,scripts/merge_gds.sh)
+# Written after the database, which the views check it against.
+$(METAL_GDS): $(METAL_DEF) $(METAL_ODB) $(call stamp,scripts/merge_gds.sh)
 	PLATFORM_DIR=$(ECO_PLATFORM) scripts/merge_gds.sh $< $@
 
 # TIMING OF THE CHANGED NETS

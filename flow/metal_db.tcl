@@ -9,6 +9,39 @@ read_lefs
 read_def $build_dir/$stage.def
 set block [ord::get_db_block]
 
+# SUPPLY PINS LAST
+# A DEF lists the supply pins first, where the flow's database made them last, and the abstract
+# writes pins in the database's order. They are made again, so that the LEF view stays 1.2's.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  set io [$bterm getIoType]
+  set sig [$bterm getSigType]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend shapes [list [$bpin getPlacementStatus] $boxes]
+  }
+  odb::dbBTerm_destroy $bterm
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType $io
+  $bterm setSigType $sig
+  foreach shape $shapes {
+    lassign $shape status boxes
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+
 # DONT_TOUCH
 # A DEF carries no dont_touch marks. The spares that stay spare get theirs again, gates and tie
 # cells as at insertion, and so do the tie nets, so that repair in a later change leaves them
