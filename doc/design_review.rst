@@ -373,8 +373,8 @@ Release 1.3 plan
 The counter hold of release 1.3 and its metal-only patch were reviewed against the specification,
 the plan and release 1.2. Items C1 to C10 were found in the plan before the patch was written,
 items C11 to C16 by a review of the written specification, plan and patch that worked the
-gates of the patch through the netlist of 1.2's ECO layout, and the patch's timing, and item C17
-by the XOR of the patched layout's base layers.
+gates of the patch through the netlist of 1.2's ECO layout, and the patch's timing, item C17 by
+the XOR of the patched layout's base layers and item C18 by sign-off's frozen check.
 
 .. list-table::
    :header-rows: 1
@@ -510,3 +510,10 @@ by the XOR of the patched layout's base layers.
      - A tie net keeps its wiring but for the V1 vias onto the pins that left it and the wiring
        that then leads nowhere, and every new V1 via must lie inside its pin.
      - ``make metal-xor`` (r32): 30 layers up to M1 equal
+   * - C18
+     - A NOR made of an OAI21 with B on group 15's tie-high cell, whose output had been open, made
+       sign-off's frozen check count one cell added, since a cell without a connected signal pin is
+       not counted in the start layout.
+     - minor
+     - The ``AHEAD`` event takes a NOR3 with C tied low, and no tie-high cell is used.
+     - ``frozen`` in the metal sign-off (r32): ``cells_added`` 0

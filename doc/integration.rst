@@ -224,16 +224,16 @@ Release 1.3: the counter hold
 
 Release 1.3 adds ``COUNT_HOLD``, bit 4 of ``CTRL``, which holds the six event counters so that
 software can read them as one interval (interface specification, "Counter hold"). It is made on
-the ECO build's layout through 19 spares, and for the chip it changes:
+the ECO build's layout through 18 spares, and for the chip it changes:
 
-* the netlist and the metal and via layers V1 to V6 and M2 to M7, in 31 nets. Every layer up to M1
+* the netlist and the metal and via layers V1 to V6 and M2 to M7, in 30 nets. Every layer up to M1
   is the ECO build's, shape for shape (``make metal-xor``), and every cell keeps its master and
   place.
 * nothing of the abstract. Outline, pins and pin order, macros, fixed cells, supply shapes and the
   LEF view are the ECO build's (``make metal-compare``), so the chip's floorplan and routing stay.
 * the spare list. ``aosta_pbuf_spares.txt`` of release 1.3 marks each spare in use with
   ``serves`` and the function that it now serves, and counts the spares left by function and by
-  group. Groups 2 and 15 are partly used, and the tie-high cell of group 15 now drives a gate.
+  group. Groups 2 and 15 are partly used.
 * the timing views. The Liberty models, SPEF and netlist are written anew from the patched
   database. The scan chains keep their order and length; the two hold flip-flops were spares on
   the chains already, so test patterns need only the new netlist's logic.

@@ -768,11 +768,11 @@ cost about 60 ps of it. A first patch kept ``count_hold`` uninverted in one flip
 inverter drove seven gates over 40 um, and its path to ``count[159]`` missed setup by 31.8 ps
 (``make metal-timing``). So the register is stored inverted and cloned into two flip-flops of
 group 15, one for the gates of group 15 and one for those of group 2, which gives the hold the
-same two gates to the counters as the event itself. On the way, the ``AHEAD`` events read 4.0 and
-19.4 ps with a NAND3 as an inverter and a NOR3, and 24.8 ps or more with an inverter and an OAI21
-as the NOR. The tightest path left, 16.9 ps at SS, runs from the second flip-flop over 20 um to
-group 2 and on to ``count[95]``, the top bit of ``OUT0_CELLS``. The hold there takes the NOR's A
-input, which read 1.8 ps faster than B.
+same two gates to the counters as the event itself. On the way, the ``AHEAD`` events read 4.0 ps with
+a NAND3 as an inverter, and 20.5 ps with an inverter. The tightest path left, 17.5 ps at SS by the
+flow's timing and 26.0 ps by sign-off's, runs from the second flip-flop over 20 um to group 2 and
+on to ``count[95]``, the top bit of ``OUT0_CELLS``. The hold there takes the NOR's A input, which
+read 1.8 ps faster than B.
 
 Because the hold gates ``event_q``, which the counter takes one edge after the port transfer, the
 setting write's own edge W drops the transfer at W and counts the one at W - 1. The release edge R
@@ -814,8 +814,7 @@ spare                master     pins and nets
                                 Y ``event_counted_3``
 ``g002_inv_1``       INVx2      Y ``event_counted_n_3``, loads ``_060435_/A2``, ``_067493_/A``,
                                 ``_072887_/B``
-``g015_tiehi``       TIEHIx1    H ``spare_g015_tie_high``
-``g015_oai21_0``     OAI21x1    A1 ``_000891_`` (``event_q[4]``), A2 hold, B ``spare_g015_tie_high``,
+``g015_nor3_0``      NOR3x1     A ``_000891_`` (``event_q[4]``), B hold, C stays tied low,
                                 Y ``event_counted_4``
 ``g015_inv_1``       INVx2      Y ``event_counted_n_4``, loads ``_063707_/A`` and ``_079870_/B3``
 ``g015_aoi21_0``     AOI21x1    A1 and A2 ``_000892_`` (``event_q[5]``), B hold, Y ``event_counted_5``
@@ -828,11 +827,12 @@ spare                master     pins and nets
 * The event registers' QN nets keep their scan links. ``_039913_`` is an AND of inverted read
   terms of bit 4 inside the OR term that the core reset forces, so a read in reset still returns 0.
 * Ties broken: every input of the 18 gates and flip-flops above leaves its group's tie net, the
-  two flip-flops' D inputs included. The tie-high cell of group 15, whose output was open, drives
-  B of ``g015_oai21_0``, which makes the OAI21 a NOR with two PMOS in series against three in a
-  NOR3. Nets cut: the six event nets and ``_039913_`` lose the loads listed.
+  two flip-flops' D inputs included, except C of ``g015_nor3_0``. An OAI21 with B on the group's
+  tie-high cell made a faster NOR (24.8 against 20.5 ps on the ``AHEAD`` path), but sign-off's
+  frozen check counts a cell that had no connected signal pin as added once it drives a net, and
+  ``cells_added`` must stay 0. Nets cut: the six event nets and ``_039913_`` lose the loads listed.
   Nets that gain loads: ``_033294_``, ``_033325_``, ``_029702_`` and the two hold flip-flops' QN
-  nets, which keep their scan links. With the 17 new nets and the tie nets of groups 2 and 15, 31
+  nets, which keep their scan links. With the 16 new nets and the tie nets of groups 2 and 15, 30
   nets change (``build/metal/patch/changed_nets.txt``). No other net changes.
 * Distances, from the middle of each used group (um): group 15 lies 5.6 and 6.3 from
   ``event_q[0]`` and ``event_q[1]``, 7.0 and 6.1 from ``event_q[4]`` and ``event_q[5]``, 5.9 from the

@@ -61,11 +61,9 @@ _060435_              A2   event_counted_n_3
 _067493_              A    event_counted_n_3
 _072887_              B    event_counted_n_3
 
-spare_g015_tiehi      H    spare_g015_tie_high
-spare_g015_oai21_0    A1   _000891_                  # event_q[4], OUT0_AHEAD
-spare_g015_oai21_0    A2   scan_spare_g015_flop_0_QN
-spare_g015_oai21_0    B    spare_g015_tie_high       # a NOR of A1 and A2
-spare_g015_oai21_0    Y    event_counted_4
+spare_g015_nor3_0     A    _000891_                  # event_q[4], OUT0_AHEAD
+spare_g015_nor3_0     B    scan_spare_g015_flop_0_QN # C stays tied low
+spare_g015_nor3_0     Y    event_counted_4
 spare_g015_inv_1      A    event_counted_4
 spare_g015_inv_1      Y    event_counted_n_4
 _063707_              A    event_counted_n_4
@@ -96,7 +94,6 @@ _082100_              C2   read_terms_4_n
 serves spare_g015_flop_0   CTRL bit 4 inverted, count_hold_n
 serves spare_g015_flop_1   CTRL bit 4 inverted, count_hold_n clone
 serves spare_g015_nand3_0  count_hold_n enable inverted
-serves spare_g015_tiehi    constant 1 for the OUT0_AHEAD gate
 serves spare_g015_aoi22_0  count_hold_n next state
 serves spare_g015_nor2_0   IN0_CELLS event held
 serves spare_g015_nand2_0  IN0_CELLS event held, inverted
@@ -106,7 +103,7 @@ serves spare_g002_nor2_0   OUT0_CELLS event held
 serves spare_g002_inv_0    OUT0_CELLS event held, inverted
 serves spare_g002_nor2_1   OUT1_CELLS event held
 serves spare_g002_inv_1    OUT1_CELLS event held, inverted
-serves spare_g015_oai21_0  OUT0_AHEAD event held
+serves spare_g015_nor3_0   OUT0_AHEAD event held
 serves spare_g015_inv_1    OUT0_AHEAD event held, inverted
 serves spare_g015_aoi21_0  OUT1_AHEAD event held
 serves spare_g015_inv_0    OUT1_AHEAD event held, inverted
