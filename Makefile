@@ -109,6 +109,7 @@ signoff: final eco
 	  || failed="$$failed metal"; \
 	$(MAKE) --no-print-directory metal-checks || failed="$$failed metal-checks"; \
 	signoff run $(METAL_CONFIG) -j $(THREADS) $(RECORD) || failed="$$failed signoff-metal"; \
+	$(MAKE) --no-print-directory metal-drc-windows || failed="$$failed metal-drc-windows"; \
 	$(MAKE) --no-print-directory views-metal && \
 	  $(MAKE) --no-print-directory views-check VIEW_STAGE=$(METAL_STAGE) VIEW_PLATFORM=$(ECO_PLATFORM) && \
 	  $(MAKE) --no-print-directory metal-compare || failed="$$failed metal-views"; \

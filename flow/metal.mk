@@ -20,7 +20,7 @@ METAL_ENV          = SPARE_PATCH=$(METAL_PATCH) SPARE_PATCH_BUILD=$(METAL_PATCH_
                      SPARE_BASE_STAGE=$(METAL_BASE_STAGE) ECO_PLATFORM=$(ECO_PLATFORM)
 
 .PHONY: metal metal-base metal-base-list metal-base-selftest metal-timing metal-xor metal-banned metal-checks \
-        metal-compare views-metal metal-reports
+        metal-compare views-metal metal-drc-windows
 
 metal: $(METAL_ODB) $(METAL_GDS)
 
@@ -139,6 +139,16 @@ metal-compare: $(METAL_DEF)
 	  diff $(VIEW_BUILD)/$(METAL_BASE_STAGE)/$(TOP).lef $(VIEW_BUILD)/$(METAL_STAGE)/$(TOP).lef | head -n 20; \
 	  echo "FAIL the patched layout's LEF differs from 1.2's ECO build's"; exit 1; \
 	fi
+
+# DRC WINDOWS
+# ASAP7's DRC runs on a draw of the die's windows. This lists how much of each changed net's
+# wiring the metal sign-off's draw held.
+METAL_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)_metal
+
+metal-drc-windows: $(METAL_DEF)
+	@test -d $(METAL_SIGNOFF_OUT)/drc || { echo "FAIL no DRC windows in $(METAL_SIGNOFF_OUT): run the metal sign-off first"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/metal_drc_windows.py $(METAL_SIGNOFF_OUT)/drc $(METAL_DEF) \
+	  $(METAL_PATCH_DIR)/changed_nets.txt | tee $(FLOW_BUILD)/reports/metal_drc_windows.txt; exit $${PIPESTATUS[0]}
 
 # HAND-OFF VIEWS
 # The spare list marks the spares that the patch uses with the function that each now serves.
