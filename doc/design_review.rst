@@ -473,7 +473,8 @@ the XOR of the patched layout's base layers and item C18 by sign-off's frozen ch
      - serious
      - The bench and model patches add the hold cases and change the two ``CTRL`` checks as 1.3
        needs.
-     - the copy's bench (``make metal-bench``)
+     - the copy's bench (``make metal-bench``, r32): 16 of 16 items; a copy whose hold drops nothing
+       fails ``registers``, ``core_reset`` and ``apb_reset``
    * - C13
      - The plan said that no net but the cut ones changes. The patch also routes again the nets that
        gain loads (the clock gate enable, ``SCRATCH`` bit 4's data, the ``CTRL`` decode, three QN
