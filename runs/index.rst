@@ -329,3 +329,13 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - 0
      - 9,923 / 10,584
      - :doc:`r31_release_1_2_run`
+   * - r32
+     - release 1.3's patch on 5e74dc8's ECO database
+     - metal-only patch and its sign-off without the bench (f); a to e tried on the way
+     - +26.7 (f, sign-off); -31.8 (a, flow)
+     - 0 (f)
+     - +4.3 (f)
+     - 0
+     - 0 (f)
+     - 10,584 (f)
+     - :doc:`r32_metal_patch`

@@ -26,6 +26,16 @@ view, so it replaces 1.1 in place. It adds 70 groups of spare cells to the base 
 cells, 160 um2, 1.6% of the cell area) for later metal-only changes, chooses the macro clock
 branches on measured delays, and may lead the ingress input clocks (runs r29 and r30).
 
+Release 1.3 is in progress and not signed off: the counter hold, bit 4 of `CTRL`
+([doc/interface.rst](doc/interface.rst), "Counter hold"), as a metal-only change of 1.2's ECO
+layout through 18 spare cells, with its own sign-off configuration `signoff/aosta_pbuf_metal.toml`
+at the same limits ([doc/plan.rst](doc/plan.rst), "Metal-only change of release 1.3"). The frozen
+design's RTL, bench and scripts stay 1.2's; the RTL, reference-model and bench changes are
+patches in `eco/` that make applies to a copy. `make metal` checks 1.2's DEFs and netlists against
+the SHA-256 list of a 5e74dc8 build, patches the ECO database, and `make signoff` now also signs
+off the patched layout. Run r32 ([runs/r32_metal_patch.rst](runs/r32_metal_patch.rst)) holds the
+development figures. The clean-checkout record run and the release run of 1.3 have not been run.
+
 Two builds are signed off at the specification's limits by the machine's `signoff` command, which
 is the project's sign-off:
 
@@ -117,12 +127,10 @@ Open ([signoff/pending](signoff/pending) lists the first):
   at its own late clock, with uncertainty, library hold and the flow's margin on top. The tree
   stage leads the ingress gates only where a buffer gives 10 ps at SS, which 1.2's tree does not
   (5.4 ps, r29).
-* The trial metal-only patch (`make spare-patch-trial`, r29) has no scripted timing step, and
-  sign-off's timing checks were not run on it; each changed net is routed again whole. A one-off
-  read of its DEF against its base layout, each extracted and timed at one corner with the func
-  SDC (during r31), showed the two counter nets that gain a load 10.6 and 10.8 ps slower at SS
-  (slack 474.6 and 421.6 ps) and 2.6 to 3.6 ps better for hold at FF, the new flip-flop's input at
-  +741.1 ps setup and +32.4 ps hold, and the worst setup and hold paths of the block unchanged.
+* Release 1.3 is not signed off: its record run and release run from a clean checkout are still
+  to come (r32 has the development figures). `make metal-timing` is the scripted timing step of
+  a metal-only patch (design review S15). The trial patch on the close database (`make
+  spare-patch-trial`, r29) keeps its own procedure.
 * 82 / 99 hold buffers pad register-to-register paths, against 3 / 8 in 1.1; 78 of the frozen
   build's sit between the read crossbar's capture registers and the resequencers' entry registers,
   which two tree levels below their clock gates are clocked up to about 50 ps later at FF (one path
@@ -146,7 +154,7 @@ Open ([signoff/pending](signoff/pending) lists the first):
 | `model/` | Murphi models of the egress ordering protocol (`make model`) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout stages: setup, floorplan, pins, power grid, scan, placement, clock tree, routing, final repair, close, the ECO's two stages, hand-off views |
-| `eco/` | the kit update script and its make rules |
+| `eco/` | the kit update script and its make rules; release 1.3's RTL, model and bench patches, its spare patch and the SHA-256 list of 1.2's databases |
 | `tools/` | the tool layer: synthesis script, tool commands, equivalence job; see [tools/README.rst](tools/README.rst) |
 | `signoff/` | sign-off configurations of the frozen build and the ECO, the specification's locked limits, open items |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
@@ -156,7 +164,8 @@ Open ([signoff/pending](signoff/pending) lists the first):
 ## Building and testing
 
 The test command is `make ci` (CI runs `.ci/run`, which calls it step by step). It runs the
-bench and the mutation and coverage checks, synthesis, placement, early sign-off on the placed
+bench and the mutation and coverage checks, the bench of release 1.3's patched copy (`make
+metal-bench`), synthesis, placement, early sign-off on the placed
 design, the project's checks of the placed design and their self-tests, equivalence of the
 placed netlist with the RTL, the scan shift, four-state reset and SLVT checks, and the depth
 test. `make signoff` builds every result from the RTL to the merged GDS of the frozen build, the
@@ -166,7 +175,11 @@ write the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of each build, 
 views-check` reads them back. `make signoff` also writes the path-class, hold-buffer, scan-link,
 macro-lead and spare reports of both builds and the ingress clock report, and compares the
 abstract with release 1.1's, which `make reference` builds from its commit in `build/reference`
-(`make release-compare`). Other targets:
+(`make release-compare`). It then makes release 1.3's metal-only patch (`make metal`), times its
+changed nets (`make metal-timing`), compares its layers up to M1 with the ECO build's GDS (`make
+metal-xor`), runs the own checks and the banned-cell check on its netlist (`make metal-checks
+metal-banned`), signs it off with `signoff/aosta_pbuf_metal.toml`, writes and reads back its views
+(`make views-metal`) and compares its abstract with the ECO build's (`make metal-compare`). Other targets:
 `make synth`, `make place`, `make cts`, `make route`, `make final` (through the close stage,
 whose database is signed off), `make kit`, `make eco`, `make path-classes`, `make macro-lead`,
 `make flow-vs-signoff` and `make port-budgets` (the flow's endpoint slacks against the last
