@@ -331,7 +331,7 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - :doc:`r31_release_1_2_run`
    * - r32
      - release 1.3's patch on 5e74dc8's ECO database
-     - metal-only patch and its sign-off without the bench (f); a to e tried on the way
+     - metal-only patch and its whole sign-off, all but ``record`` passing (f); a to e on the way
      - +26.7 (f, sign-off); -31.8 (a, flow)
      - 0 (f)
      - +4.3 (f)

@@ -80,17 +80,27 @@ Sign-off of the patch
 
 In e sign-off's frozen check counted one cell added: ``g015_tiehi``, whose output had been open,
 counts as a cell only once it drives a net. f uses a NOR3 with C tied low instead, and
-``cells_added`` is 0. The layout checks of the metal configuration on f (``--only`` all checks but
-the bench's, own ``--out``):
+``cells_added`` is 0. The whole metal configuration on f, with the copy's bench and synthesis:
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed
-   PASS  frozen       8 of 8 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  drc          3 of 3 items passed
-   SIGNOFF PARTIAL aosta_pbuf_metal (not signed off): 23 passed; not applicable: antenna, rebuilt,
-   levels, faults; not run: design, bench, coverage, mutants, gatesim, goals, record
+   PASS  equiv        6 of 6 items passed, 898 s
+   PASS  bench        16 of 16 items passed, 959 s
+   PASS  frozen       8 of 8 items passed, 414 s
+   PASS  gatesim      24 of 24 items passed, 1728 s
+   PASS  drc          3 of 3 items passed, 2686 s
+   PASS  mutants      2 of 2 items passed, 2744 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for aosta_pbuf_metal: run once with --record, and commit it
+   SIGNOFF FAIL aosta_pbuf_metal (not signed off): 29 passed; failed: record; not applicable: antenna,
+   rebuilt, levels, faults
+
+Every check but ``record`` passed. ``record`` needs the figures that the clean-checkout run of
+``make signoff RECORD=--record`` writes, which has not been run. Mutants: 29 of 30 and 20 of 20
+caught. The draw put two mutants in ``pbuf_regs.sv``, both in the ``SCRATCH`` decode (8 and 25,
+caught by ``registers`` and ``apb_reset``), and none in the counter hold; the survivor, 28, is in
+the scheduler, as in 1.2. The own checks on ``eco_metal.v`` passed (scan shift of all eight chains,
+both hold flip-flops still on chain 1; four-state reset; SLVT 5.73%), with no banned instance.
 
 ======================================  ====================  ====================  ==================
 figure                                  1.2 ECO (r30)         1.3, f                target of 1.3
@@ -111,6 +121,11 @@ gates of group 2 and adds a NOR and an inverter ahead of the counter's ripple in
 lies 7 to 9 um from that counter's loads, and no group on ``clk`` lies nearer to them. 1.2's
 worst path, ``g_egress[1].u_sched.count[43]`` into a table macro, keeps its +33.5 ps.
 
+DRC draws 120 of the die's 600 windows. ``make metal-drc-windows`` on this run's windows:
+groups 15 and 2 lie in windows 21 and 72, and 28 of the 30 changed nets have wiring in checked
+windows, 635 of their 999 wire and via points. ``event_counted_n_1`` and ``event_counted_n_5`` run
+outside them.
+
 Changed nets
 ------------
 
@@ -123,8 +138,8 @@ Changed nets
 Not run or not judged here
 --------------------------
 
-* The whole metal sign-off, with the copy's bench, gate simulation, coverage and mutants, and
-  the clean-checkout record and release runs of 1.3.
+* The clean-checkout record and release runs of 1.3, so ``record`` of the metal configuration
+  has no figures to compare.
 * The copy's bench cannot see a hold that acts one edge late at both ends: the write's edge W
   lies somewhere in its transfer, and a late hold fits the next edge, which also lies there. The
   design took every write at the earliest edge that the reset section allows.

@@ -34,7 +34,11 @@ design's RTL, bench and scripts stay 1.2's; the RTL, reference-model and bench c
 patches in `eco/` that make applies to a copy. `make metal` checks 1.2's DEFs and netlists against
 the SHA-256 list of a 5e74dc8 build, patches the ECO database, and `make signoff` now also signs
 off the patched layout. Run r32 ([runs/r32_metal_patch.rst](runs/r32_metal_patch.rst)) holds the
-development figures. The clean-checkout record run and the release run of 1.3 have not been run.
+development figures of the patch as committed in b207540: every check of the metal configuration passed but
+`record`, which has no figures before the record run (setup +26.7 ps at SS against 1.2's +33.5 ps,
+hold +4.3 ps, power 133.91 mW, IR drop 1.89%, no cell added, removed, resized or moved, every
+layer up to M1 equal to the ECO build's, LEF equal). The clean-checkout record run and the release
+run of 1.3 have not been run.
 
 Two builds are signed off at the specification's limits by the machine's `signoff` command, which
 is the project's sign-off:
