@@ -135,6 +135,13 @@ Open ([signoff/pending](signoff/pending) lists the first):
   to come (r32 has the development figures). `make metal-timing` is the scripted timing step of
   a metal-only patch (design review S15). The trial patch on the close database (`make
   spare-patch-trial`, r29) keeps its own procedure.
+* 1.3's block setup at SS falls 6.8 ps below 1.2's ECO (+26.7 against +33.5 ps): the hold reaches
+  the `OUT*_CELLS` gates of group 2 over 20 um from group 15, ahead of the counter's ripple
+  incrementer (r32).
+* 1.3's bench cannot see a hold that acts one edge late at both ends, because the specification
+  places a write's edge anywhere in its transfer. It knows the `AHEAD` counters only while egress
+  1 is empty or the counters are held (a margin of 16 edges), and it does not cover a hold write
+  cut off by an APB reset, a counter as the first access after a core reset, or seeds other than 1.
 * 82 / 99 hold buffers pad register-to-register paths, against 3 / 8 in 1.1; 78 of the frozen
   build's sit between the read crossbar's capture registers and the resequencers' entry registers,
   which two tree levels below their clock gates are clocked up to about 50 ps later at FF (one path
