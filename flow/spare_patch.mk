@@ -35,14 +35,18 @@ $(SPARE_PATCH_BUILD)/connected.def: $(call stamp,$(SPARE_PATCH) flow/metal_eco_c
 	@cat $(SPARE_PATCH_BUILD)/connect.rpt
 
 # ROUTE AND SPLICE
-$(SPARE_PATCH_BUILD)/routed.def: $(SPARE_PATCH_BUILD)/connected.def $(call stamp,flow/metal_eco_route.tcl)
-	SPARE_PATCH_BUILD=$(SPARE_PATCH_BUILD) $(PNR_CMD) flow/metal_eco_route.tcl > $(SPARE_PATCH_BUILD)/route.log 2>&1 || \
+$(SPARE_PATCH_BUILD)/routed.def: $(SPARE_PATCH_BUILD)/connected.def $(call stamp,flow/metal_eco_route.tcl scripts/metal_eco_def.py)
+	python3 scripts/metal_eco_def.py prune $< $(SPARE_PATCH_BUILD)/dropped_vias.txt $(SPARE_PATCH_BUILD)/connected_pruned.def \
+	  --pins $(SPARE_PATCH_BUILD)/kept_pins.txt
+	SPARE_PATCH_BUILD=$(SPARE_PATCH_BUILD) SPARE_ROUTE_DEF=$(SPARE_PATCH_BUILD)/connected_pruned.def \
+	  $(PNR_CMD) flow/metal_eco_route.tcl > $(SPARE_PATCH_BUILD)/route.log 2>&1 || \
 	  { tail -n 30 $(SPARE_PATCH_BUILD)/route.log; exit 1; }
 	@grep -E '^(metal ECO|detailed route pass)' $(SPARE_PATCH_BUILD)/route.log
 
 $(SPARE_PATCH_BUILD)/patched.def: $(SPARE_PATCH_BUILD)/routed.def $(call stamp,scripts/metal_eco_def.py)
 	@test -s $(SPARE_BASE_DEF) || { echo "FAIL no $(SPARE_BASE_DEF)"; exit 1; }
-	python3 scripts/metal_eco_def.py splice $(SPARE_BASE_DEF) $< $(SPARE_PATCH_BUILD)/changed_nets.txt $@
+	python3 scripts/metal_eco_def.py splice $(SPARE_BASE_DEF) $< $(SPARE_PATCH_BUILD)/changed_nets.txt $@ \
+	  --dropped $(SPARE_PATCH_BUILD)/dropped_vias.txt --pins $(SPARE_PATCH_BUILD)/kept_pins.txt
 
 # GDS
 # The merge keeps its technology file beside the GDS, so each GDS has a folder of its own.
