@@ -68,7 +68,8 @@ Clocks
 clock           ``func``        ``shift``       notes
 =============== =============== =============== ==============================================
 ``clk``         1.05 GHz        100 MHz         cell ports and all core logic
-``apb_pclk``    100 MHz         100 MHz         asynchronous to ``clk``, APB port and chain 7
+``apb_pclk``    100 MHz         100 MHz         asynchronous to ``clk``, APB port and chain 7;
+                                                may stop between transfers
 =============== =============== =============== ==============================================
 
 * The block's timing assumes 30 ps of setup and 8 ps of hold uncertainty on both clocks. The
@@ -95,7 +96,9 @@ Resets
 * Either reset can be used alone. A core reset discards all buffered cells and returns the
   configuration to its reset values. APB transfers go on through it with their usual wait states,
   and those that the core takes while in reset end with ``apb_pslverr`` and have no effect. An
-  APB reset abandons the transfer in progress and leaves traffic and configuration untouched.
+  APB reset abandons the transfer in progress and leaves traffic and configuration untouched. The
+  master may drop its transfer at any ``apb_pclk`` edge while ``apb_presetn`` is low, and does not
+  continue it after ``apb_presetn`` rises.
 * In ``scan_mode`` the synchronizers are bypassed, and the tester drives both resets directly.
 
 Port timing

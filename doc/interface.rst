@@ -35,7 +35,7 @@ Ports
      - in
      - 1
      -
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, asynchronous to ``clk``, may stop between transfers
    * - ``apb_presetn``
      - in
      - 1
@@ -172,7 +172,10 @@ Ingress ports
   the edge after the one at which ``CTRL`` changes. Cells already accepted on a disabled port are
   still admitted and delivered.
 * A port accepts one cell per cycle for as long as its cells are admitted at that rate, which holds
-  while their queues and the buffer have room.
+  while their queues, the buffer and the descriptor write queue of their egress port have room.
+  That queue writes at most one even and one odd descriptor per cycle, in admission order, so two
+  ingress ports that feed one egress port can each be held to about half rate when their cells'
+  sequence numbers have equal parity.
 
 Egress ports
 ------------
@@ -281,7 +284,8 @@ Where requests meet
        default depth of 5) enter the resequencer's entries. The port then starts no read, and its
        queues fill up to 64 cells each. The first cell for a full queue then holds its ingress
        port, so both ingress ports can stop and the other egress port can run dry. When
-       ``out*_ready`` returns, both egress ports resume at full rate. No cell is lost.
+       ``out*_ready`` returns, the stalled port resumes at once, and the other port as soon as
+       the ingress ports bring its cells again. No cell is lost.
    * - a short queue beside a longer one on one port
      - The longer queue is served first. A short queue has no bound on its wait while a longer
        queue of its port stays at least as long.
@@ -330,8 +334,10 @@ APB reset alone (``apb_presetn`` low, ``rst_n`` high):
   ``apb_presetn`` is low.
 * The core keeps moving cells with its present ``CTRL``, and counters keep counting. While
   ``COUNT_HOLD`` is set they stay held, and the bit stays set.
-* A transfer in progress is abandoned. A write that the core had already performed keeps its
-  effect, and one that it had not is lost. A write therefore acts once or not at all.
+* A transfer in progress is abandoned. The master may drop its transfer at any ``apb_pclk`` edge
+  while ``apb_presetn`` is low, and does not continue it after ``apb_presetn`` rises. A write that
+  the core had already performed keeps its effect, and one that it had not is lost. A write
+  therefore acts once or not at all.
 * The first transfer after ``apb_presetn`` rises completes normally. It can take extra wait
   states while the core side finishes the previous handshake.
 
@@ -344,12 +350,14 @@ APB transfers
 -------------
 
 The APB port follows APB3 with wait states and ``apb_pslverr``. Each access crosses to the core
-domain and back. A transfer has three or four wait states when the bridge is idle, depending on
-the phase of the two clocks, and up to six when it follows the previous transfer at once, while
-that handshake ends. A master must rely only on ``apb_pready``.
+domain and back. A transfer has three or four wait states, depending on the phase of the two
+clocks, and up to six when its setup phase starts in the cycle right after the previous transfer
+ends. A master must rely only on ``apb_pready``.
 
 * ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers on ``apb_pclk``.
-  ``apb_prdata`` is 0 except with ``apb_pready`` on a read.
+  ``apb_prdata`` is 0 except with ``apb_pready`` on a read, and in the ``apb_pclk`` cycle after
+  the second edge that samples ``apb_presetn`` low, when it can hold the data of the read that the
+  reset abandons.
 * Accesses are 32 bits. An address with ``apb_paddr[1:0]`` other than 0 is unmapped.
 * A read of an unmapped offset returns 0 and ends with ``apb_pslverr`` high.
 * A write to an unmapped offset or to a read-only register is ignored and ends with

@@ -357,8 +357,8 @@ Two consequences of the required service are stated here and tested, not designe
   is kept at least as long.
 * Valid and ready carry no per-queue back-pressure. An egress port held stalled fills its 16
   queues, the first cell for a full queue then waits in each ingress header register, and the other
-  egress port can run dry until the stall ends. Once the stalled port's ready returns, both egress
-  ports resume at full rate.
+  egress port can run dry until the stall ends. Once the stalled port's ready returns, it resumes
+  at once, and the other port as soon as the ingress ports bring its cells again.
 
 Model checking
 --------------
@@ -516,12 +516,13 @@ not only within each region.
 Power grid and IR drop
 ----------------------
 
-M1 and M2 carry the followpin rails. Sparse M5 and M6 straps join them, and the macros' M4 power
-pins, to an M8 and M9 mesh. M7 holds only the via stacks. The mesh is fed at the chip's bumps,
-which we assume on a 50 um pitch for each rail. Static drop must stay within 2.5% per rail at the
-workload's power, with 9 mW for each slice macro and 2 mW for each table macro. The budget is split
-in the derivation below, and the widths and pitches of the straps are set by the power grid script
-to meet it.
+M1 and M2 carry the followpin rails. Sparse M5, M6 and M7 straps join them, and the macros' M4
+power pins, to an M8 and M9 mesh. The M7 straps, 0.544 um wide in pairs 1.0 um apart at a 10.8 um
+pitch and joined to M6 and M8, take the current from M6 up to M8. The mesh is fed at the chip's
+bumps, which we assume on a 50 um pitch for each rail. Static drop must stay within 2.5% per rail
+at the workload's power, with 9 mW for each slice macro and 2 mW for each table macro. The budget
+is split in the derivation below, and the widths and pitches of the straps are set by the power
+grid script to meet it.
 
 Kit update by ECO
 -----------------
@@ -935,8 +936,9 @@ Channels and buses
   northern region, and its lower half carries both macros' read data (512 wires) down to the
   southern region. Splitting ``wd_in`` and ``rd_out`` between the halves keeps the two groups from
   sharing tracks.
-* A 20 um channel offers 416 vertical tracks on M5 and 312 on M7, so 512 wires use 70% of them,
-  with M3 left for the cells in the channel.
+* A 20 um channel offers 416 vertical tracks on M5 and 312 on M7. The M5 and M7 power straps take
+  about 30 and 37 of them, so 512 wires use about 77% of the 661 left, with M3 left for the cells
+  in the channel.
 * The write lanes (512 wires) running east in the 57 um northern region use about 25% of its M4 and
   M6 tracks (1,187 and 890). The two read buses use about the same share of the southern region.
 * Each ingress or egress side places 528 signal pins on 98.5 um of edge, a pitch of 187 nm,
@@ -982,7 +984,7 @@ workload's activity and the macro figures above.
 stretch                                             share      at 0.7 V
 =================================================== ========== ===========
 bump to the worst point of the M8 and M9 mesh       1.0%       7.0 mV
-mesh through M7 via stacks to M5 and M6 straps      0.5%       3.5 mV
+mesh through M7 straps to M5 and M6 straps          0.5%       3.5 mV
 straps to M1 and M2 rails, macro M4 pins and cells  0.75%      5.25 mV
 reserve                                             0.25%      1.75 mV
 total                                               2.5%       17.5 mV
