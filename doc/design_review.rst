@@ -395,7 +395,8 @@ the XOR of the patched layout's base layers and item C18 by sign-off's frozen ch
        and bench changes are patches in ``eco/`` applied to a copy, whose ``design.json`` and
        synthesis the metal configuration reads. The base is the project's own ``make final eco``,
        checked against 1.2's hashes, and ``make signoff`` runs all three configurations.
-     - the hash check before the patch (``make metal``); the release run of 1.3, not yet run
+     - the hash check before the patch (``make metal``), passing in the record run r33; the release
+       run of 1.3, not yet run
    * - C2
      - Events during a hold are dropped. A hold while the egress ports drain 300 cells leaves
        ``OUT0_CELLS + OUT1_CELLS`` and ``IN0_CELLS + IN1_CELLS`` 300 apart on an empty block from then
@@ -438,13 +439,13 @@ the XOR of the patched layout's base layers and item C18 by sign-off's frozen ch
      - minor
      - The new logic is covered by tests and coverage, and the run record says whether the draw hit
        it.
-     - the release run record of 1.3, not yet run
+     - r33: the metal sign-off's draw put no mutant in the counter hold
    * - C8
      - ASAP7's DRC checks a fifth of the windows on this die, so the changed wiring may go
        unchecked.
      - minor
      - The run record says whether the checked windows hold the changed wiring.
-     - the release run record of 1.3, not yet run
+     - r33: 28 of the 30 changed nets have wiring in the 120 checked windows
    * - C9
      - The views are written from a database, the patch yields a DEF, and the spares' dont_touch
        marks live in the database only.

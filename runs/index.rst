@@ -339,3 +339,13 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - 0 (f)
      - 10,584 (f)
      - :doc:`r32_metal_patch`
+   * - r33
+     - release 1.3, fresh clone of 4debf79
+     - record run of all three sign-offs, each passing; own checks passing
+     - +58.5 / +33.5 / +26.7
+     - 0
+     - +4.9 / +4.3 / +4.3
+     - 0
+     - 0
+     - 9,923 / 10,584 / 10,584
+     - :doc:`r33_release_1_3`

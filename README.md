@@ -26,28 +26,34 @@ view, so it replaces 1.1 in place. It adds 70 groups of spare cells to the base 
 cells, 160 um2, 1.6% of the cell area) for later metal-only changes, chooses the macro clock
 branches on measured delays, and may lead the ingress input clocks (runs r29 and r30).
 
-Release 1.3 is in progress and not signed off: the counter hold, bit 4 of `CTRL`
-([doc/interface.rst](doc/interface.rst), "Counter hold"), as a metal-only change of 1.2's ECO
-layout through 18 spare cells, with its own sign-off configuration `signoff/aosta_pbuf_metal.toml`
-at the same limits ([doc/plan.rst](doc/plan.rst), "Metal-only change of release 1.3"). The frozen
-design's RTL, bench and scripts stay 1.2's; the RTL, reference-model and bench changes are
-patches in `eco/` that make applies to a copy. `make metal` checks 1.2's DEFs and netlists against
-the SHA-256 list of a 5e74dc8 build, patches the ECO database, and `make signoff` now also signs
-off the patched layout. Run r32 ([runs/r32_metal_patch.rst](runs/r32_metal_patch.rst)) holds the
-development figures of the patch as committed in b207540: every check of the metal configuration passed but
-`record`, which has no figures before the record run (setup +26.7 ps at SS against 1.2's +33.5 ps,
-hold +4.3 ps, power 133.91 mW, IR drop 1.89%, no cell added, removed, resized or moved, every
-layer up to M1 equal to the ECO build's, LEF equal). The clean-checkout record run and the release
-run of 1.3 have not been run.
+Release 1.3 adds the counter hold, bit 4 of `CTRL` ([doc/interface.rst](doc/interface.rst),
+"Counter hold"), as a metal-only change of 1.2's ECO layout through 18 spare cells, with its own
+sign-off configuration `signoff/aosta_pbuf_metal.toml` at the same limits
+([doc/plan.rst](doc/plan.rst), "Metal-only change of release 1.3"). The frozen design's RTL, bench
+and scripts stay 1.2's; the RTL, reference-model and bench changes are patches in `eco/` that make
+applies to a copy. `make metal` checks 1.2's DEFs and netlists against the SHA-256 list of a
+5e74dc8 build, patches the ECO database, and `make signoff` also signs off the patched layout.
+The release commit of 1.3 is the one that adds `aosta_pbuf_metal`'s rows to
+[runs/signoff.csv](runs/signoff.csv). They come from run r33
+([runs/r33_release_1_3.rst](runs/r33_release_1_3.rst)), `make signoff RECORD=--record` from a
+fresh clone of 4debf79 with an empty build folder and HOME, whose three sign-offs passed (lock
+not applicable there, as the clone had no lock folder beside it) and whose own checks all passed.
+The patch reads setup +26.7 ps at SS against 1.2's +33.5 ps, hold +4.3 ps, power 133.91 mW and IR
+drop 1.89%, with no cell added, removed, resized or moved, every layer up to M1 equal to the ECO
+build's, and the LEF equal. The development runs of the patch are r32
+([runs/r32_metal_patch.rst](runs/r32_metal_patch.rst)). 1.3's release run from a clean checkout
+has not been made yet.
 
-Two builds are signed off at the specification's limits by the machine's `signoff` command, which
-is the project's sign-off:
+Three builds are signed off at the specification's limits by the machine's `signoff` command,
+which is the project's sign-off:
 
 * the frozen build, `signoff/aosta_pbuf.toml`: the RTL of commit 03bdd09 (after the review item
   R17) through synthesis, floorplan, scan, placement, spare cells, clock tree, routing, hold-buffer
   recovery and the close stage;
 * the ECO build, `signoff/aosta_pbuf_eco.toml`: the kit update (`eco/kit_update.py`) applied to a
-  copy of the installed ASAP7 kit, and the ECO stages on the frozen database under it.
+  copy of the installed ASAP7 kit, and the ECO stages on the frozen database under it;
+* the patched layout of release 1.3, `signoff/aosta_pbuf_metal.toml`: the ECO build with the
+  metal-only counter hold, judged under the updated kit.
 
 `make signoff RECORD=--record` from a fresh clone of 19d50b0 (run r30) wrote 1.2's figures, and
 5e74dc8 commits them. `make signoff THREADS=8 RECORD=--release` from a fresh clone of 5e74dc8 with
@@ -69,36 +75,36 @@ the same, 1,190 spares as listed, LEF equal) with its self-test all passed. r31'
 62 reports and views other than the GDS are byte for byte r30's; its GDS files differ from r30's
 only in the dates of the library and structure headers.
 
-| target | specification | 1.1 frozen (r27) | 1.1 ECO (r27) | 1.2 frozen (r30) | 1.2 ECO (r30) |
-|---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 952 ps, slack at least 0; 1.2 at least 1.0's +13.4 / +9.5 ps | +37.4 ps | +30.3 ps | +58.5 ps | +33.5 ps |
-| hold at FF, both modes | slack at least 0 | +5.3 ps | +7.5 ps | +4.9 ps | +4.3 ps |
-| port registers from the mean clock arrival | 5% of the period (47.6 ps) | 24.3 ps at SS | 31.5 ps at SS | 26.3 ps at SS | 33.7 ps at SS |
-| throughput per egress port, uniform load | at least 99% | 99.58% | 99.58% (same RTL) | 99.58% | 99.58% (same RTL) |
-| empty-queue latency, no contention | at most 13 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
-| SLVT share | at most 32% of instances | 4.2% | 4.3% | 6.0% | 5.7% |
-| utilization | 47% at the start | 49.0% after routing | 50.2% after the ECO | 49.8% after routing | 51.0% after the ECO |
-| outline | 57,290 to 57,295 um2, aspect 1.49 to 1.51 | 292.68 x 195.75 um, 57,292 um2, 1.495 | the same | the same | the same |
-| static IR drop | 2.5% per rail | VDD 1.89%, VSS 1.57% | VDD 1.89%, VSS 1.57% | VDD 1.89%, VSS 1.57% | VDD 1.89%, VSS 1.57% |
-| DRC, LVS, routing, equivalence, crossings, gate simulation | clean | pass | pass | pass | pass |
-| banned cells after the kit update | none | 35,428 instances | 0 | 35,493 instances | 0 |
-| macros, pins, power straps | 1.2 keeps 1.1's; not moved by the ECO | equal to 1.0's, LEF equal | none moved | equal to 1.1's, spares as listed, LEF equal (r31) | none moved (frozen check and own diff) |
-| mutants | 85% of all and 70% of control mutants | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
-| cells | about 50,000 | 53,460 synthesized, 62,987 placed | 62,994 placed | 53,460 synthesized, 64,642 placed | 64,716 placed |
-| hold buffers | 1.2: no more than 1.1's | 2,109 | 2,116 | 1,943 | 2,017 |
-| cell area | 1.2: without the spares at most 1.1's plus 1% (9,780 / 10,448 um2) | 9,683 um2 | 10,345 um2 | 9,923 um2, 9,763 without the spares | 10,584 um2, 10,424 without the spares |
-| power on the workload | 1.2: at most 1.1's plus the spares' 0.26 mW | 131.6 mW, estimate | 133.3 mW, estimate | 132.3 mW, estimate: missed, listed open | 133.9 mW, estimate: missed, listed open |
-| spare cells | 1% to 3% of the cell area; control units' registers within 30 um of a group | | | 1.61%, at most 14.3 um | 1.51%, at most 14.3 um |
-| macro clock lead at SS (`make macro-lead`) | within 10 ps of the aim (85 ps slices, 5 ps tables) | tables 58.2 to 69.8 and -25.5 ps, slices 78.1 to 93.8 ps | | tables 9.3 to 12.6 ps, slices 80.6 to 86.7 ps | tables 12.7 to 15.0 ps, slices 90.2 to 96.5 ps |
+| target | specification | 1.2 frozen (5e74dc8, r30) | 1.2 ECO (5e74dc8, r30) | 1.3 patched ECO (r33) |
+| --- | --- | --- | --- | --- |
+| core clock, setup at SS with 5% OCV | 952 ps, slack at least 0; 1.2 at least 1.0's +13.4 / +9.5 ps | +58.5 ps | +33.5 ps | +26.7 ps |
+| hold at FF, both modes | slack at least 0 | +4.9 ps | +4.3 ps | +4.3 ps |
+| port registers from the mean clock arrival | 5% of the period (47.6 ps) | 26.3 ps at SS | 33.7 ps at SS | 33.6 ps at SS |
+| throughput per egress port, uniform load | at least 99% | 99.58% | 99.58% (same RTL) | 99.58% (patched RTL) |
+| empty-queue latency, no contention | at most 13 cycles | 11 cycles | 11 cycles | 11 cycles (patched RTL) |
+| SLVT share | at most 32% of instances | 6.0% | 5.7% | 5.7% |
+| utilization | 47% at the start | 49.8% after routing | 51.0% after the ECO | 51.0%, no cell changed |
+| outline | 57,290 to 57,295 um2, aspect 1.49 to 1.51 | 292.68 x 195.75 um, 57,292 um2, 1.495 | the same | the same |
+| static IR drop | 2.5% per rail | VDD 1.89%, VSS 1.57% | VDD 1.89%, VSS 1.57% | VDD 1.89%, VSS 1.57% |
+| DRC, LVS, routing, equivalence, crossings, gate simulation | clean | pass | pass | pass |
+| banned cells after the kit update | none | 35,493 instances | 0 | 0 |
+| macros, pins, power straps | 1.2 keeps 1.1's; not moved by the ECO | equal to 1.1's, spares as listed, LEF equal (r31) | none moved (frozen check and own diff) | none moved, layers up to M1 equal, LEF equal |
+| mutants | 85% of all and 70% of control mutants | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
+| cells | about 50,000 | 53,460 synthesized, 64,642 placed | 64,716 placed | 54,190 synthesized (patched RTL), 64,716 placed |
+| hold buffers | 1.2: no more than 1.1's (2,109 / 2,116) | 1,943 | 2,017 | 2,017 (the ECO build's) |
+| cell area | 1.2: without the spares at most 1.1's plus 1% (9,780 / 10,448 um2) | 9,923 um2, 9,763 without the spares | 10,584 um2, 10,424 without the spares | 10,584 um2 (the ECO build's) |
+| power on the workload | 1.2: at most 1.1's plus the spares' 0.26 mW (131.87 / 133.53 mW) | 132.3 mW, estimate: missed, listed open | 133.9 mW, estimate: missed, listed open | 133.9 mW, estimate: as 1.2 ECO |
+| spare cells | 1% to 3% of the cell area; control units' registers within 30 um of a group | 1.61%, at most 14.3 um | 1.51%, at most 14.3 um | 18 of 1,190 in use |
+| macro clock lead at SS (`make macro-lead`) | within 10 ps of the aim (85 ps slices, 5 ps tables) | tables 9.3 to 12.6 ps, slices 80.6 to 86.7 ps | tables 12.7 to 15.0 ps, slices 90.2 to 96.5 ps | not run; no clock net changed |
 
-Figures of 1.2 come from run r30, which r31 repeated, and those of 1.1 from run r27
-([runs/r27_release_1_1.rst](runs/r27_release_1_1.rst)); release 1.0's are in
+Figures of 1.3 come from run r33 and those of 1.2 from run r30, which r31 repeated; 1.1's are in
+run r27 ([runs/r27_release_1_1.rst](runs/r27_release_1_1.rst)) and r30's comparison, and release 1.0's in
 [runs/r21_clean_signoff.rst](runs/r21_clean_signoff.rst). Those that sign-off records are in
 [runs/signoff.csv](runs/signoff.csv). The hold buffers are counted by `make path-classes
 path-classes-eco` (`flow/hold_buffers.tcl`), the spares by `make spare-report spare-report-eco`
 and the macro lead by `make macro-lead` and `make macro-lead-eco`. Figures that rest on the
 typical-only SRAM views are estimates. The throughput and latency come from the RTL bench, which
-both configurations run.
+the frozen and ECO configurations run; the metal configuration runs the patched copy's bench.
 
 Checks that sign-off found not applicable:
 
@@ -109,8 +115,9 @@ Checks that sign-off found not applicable:
 * `levels`: the block is one flat level; its macros are the kit's SRAMs and register files.
 * `faults`: the project lists no faults of its own for sign-off to plant. The bench's strength is
   judged by the mutants check.
-* `record` (in r30 only): that run wrote its figures to `runs/signoff.csv` with `--record` instead
-  of comparing them. The release run r31 compared them, and they passed.
+* `record` (in r30 and r33): those runs wrote their figures to `runs/signoff.csv` with `--record`
+  instead of comparing them. The release run r31 compared 1.2's, and they passed.
+* `lock` (in r33 only): that clone had no lock folder beside it to compare with.
 
 The frozen RTL's planned size is 53,460 cells at `RESEQ_DEPTH` 5, 7% above the requirement's
 estimate of about 50,000. The review fixes R13 to R20 added them, and the design is neither padded
@@ -131,10 +138,13 @@ Open ([signoff/pending](signoff/pending) lists the first):
   at its own late clock, with uncertainty, library hold and the flow's margin on top. The tree
   stage leads the ingress gates only where a buffer gives 10 ps at SS, which 1.2's tree does not
   (5.4 ps, r29).
-* Release 1.3 is not signed off: its record run and release run from a clean checkout are still
-  to come (r32 has the development figures). `make metal-timing` is the scripted timing step of
-  a metal-only patch (design review S15). The trial patch on the close database (`make
-  spare-patch-trial`, r29) keeps its own procedure.
+* Release 1.3's release run from a clean checkout has not been made; its record run r33 passed.
+  `make metal-timing` is the scripted timing step of a metal-only patch (design review S15). The
+  trial patch on the close database (`make spare-patch-trial`, r29) keeps its own procedure.
+* `make spare-report` was not run on the patched database; the views' spare list marks the 18
+  spares in use, and `make metal-compare` finds the 1,190 spares as listed.
+* In r33 the wiring of two of the 30 changed nets (`event_counted_n_1`, `event_counted_n_5`) lay
+  outside the 120 windows that the DRC checked.
 * 1.3's block setup at SS falls 6.8 ps below 1.2's ECO (+26.7 against +33.5 ps): the hold reaches
   the `OUT*_CELLS` gates of group 2 over 20 um from group 15, ahead of the counter's ripple
   incrementer (r32).
