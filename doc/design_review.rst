@@ -395,8 +395,8 @@ the XOR of the patched layout's base layers and item C18 by sign-off's frozen ch
        and bench changes are patches in ``eco/`` applied to a copy, whose ``design.json`` and
        synthesis the metal configuration reads. The base is the project's own ``make final eco``,
        checked against 1.2's hashes, and ``make signoff`` runs all three configurations.
-     - the hash check before the patch (``make metal``), passing in the record run r33; the release
-       run of 1.3, not yet run
+     - the hash check before the patch (``make metal``), passing in r33 and r34; the release run of
+       1.3 (r34)
    * - C2
      - Events during a hold are dropped. A hold while the egress ports drain 300 cells leaves
        ``OUT0_CELLS + OUT1_CELLS`` and ``IN0_CELLS + IN1_CELLS`` 300 apart on an empty block from then

@@ -349,3 +349,13 @@ typical-only SRAM views. Area is standard-cell area without macros.
      - 0
      - 9,923 / 10,584 / 10,584
      - :doc:`r33_release_1_3`
+   * - r34
+     - release 1.3 (92d098d), fresh clone
+     - release run of all three sign-offs, each passing; own checks passing; outputs equal r33's
+     - +58.5 / +33.5 / +26.7
+     - 0
+     - +4.9 / +4.3 / +4.3
+     - 0
+     - 0
+     - 9,923 / 10,584 / 10,584
+     - :doc:`r34_release_1_3_run`

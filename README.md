@@ -10,11 +10,40 @@ gating. The specification is in [doc/plan.rst](doc/plan.rst) and
 ![Routed layout: six slices in one row, tables in the south-east](doc/layout.png)
 
 The picture shows the routed frozen design of release 1.2 (r30, 292.7 x 195.8 um) with its
-placement density, drawn by `scripts/layout_picture.sh` from the close stage's DEF.
+placement density, drawn by `scripts/layout_picture.sh` from the close stage's DEF. Release 1.3
+changes the wiring of 30 nets on M2 to M4 and is not drawn apart.
 Ingress enters on the west edge above the slices, and egress leaves on the east edge below them.
 The units are shown in colour in the floorplan section of the plan.
 
 ## Status
+
+Release 1.3 adds the counter hold, bit 4 of `CTRL` ([doc/interface.rst](doc/interface.rst),
+"Counter hold"), as a metal-only change of 1.2's ECO layout through 18 spare cells, with its own
+sign-off configuration `signoff/aosta_pbuf_metal.toml` at the same limits
+([doc/plan.rst](doc/plan.rst), "Metal-only change of release 1.3"). The frozen design's RTL, bench
+and scripts stay 1.2's; the RTL, reference-model and bench changes are patches in `eco/` that make
+applies to a copy. `make metal` checks 1.2's DEFs and netlists against the SHA-256 list of a
+5e74dc8 build, patches the ECO database, and `make signoff` also signs off the patched layout.
+Release 1.3 is commit 92d098d, whose `runs/signoff.csv` holds the figures of run r33
+([runs/r33_release_1_3.rst](runs/r33_release_1_3.rst)), `make signoff RECORD=--record` from a
+fresh clone of 4debf79. Its release run is r34
+([runs/r34_release_1_3_run.rst](runs/r34_release_1_3_run.rst)): `make signoff THREADS=8
+RECORD=--release` from a fresh clone of 92d098d with an empty build folder and HOME (106 minutes)
+rebuilt 1.2's frozen and ECO builds, release 1.1 for the comparison, and the patch, and ended with
+no failed step:
+
+```
+SIGNOFF PASS aosta_pbuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS aosta_pbuf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS aosta_pbuf_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+make signoff: all three sign-offs and all own checks passed
+```
+
+The patch reads setup +26.7 ps at SS against 1.2's +33.5 ps, hold +4.3 ps, power 133.91 mW and IR
+drop 1.89%, with no cell added, removed, resized or moved, every layer up to M1 equal to the ECO
+build's, and the LEF equal. Every recorded figure of the three sign-offs passed `record`, and
+r34's DEFs, netlists, reports and views other than the GDS are byte for byte r33's. The
+development runs of the patch are r32 ([runs/r32_metal_patch.rst](runs/r32_metal_patch.rst)).
 
 Release 1.2 is commit 5e74dc8, whose `runs/signoff.csv` holds the figures of run r30
 ([runs/r30_release_1_2.rst](runs/r30_release_1_2.rst)); its release run is r31
@@ -25,24 +54,6 @@ Release 1.2 is commit 5e74dc8, whose `runs/signoff.csv` holds the figures of run
 view, so it replaces 1.1 in place. It adds 70 groups of spare cells to the base layers (1,190
 cells, 160 um2, 1.6% of the cell area) for later metal-only changes, chooses the macro clock
 branches on measured delays, and may lead the ingress input clocks (runs r29 and r30).
-
-Release 1.3 adds the counter hold, bit 4 of `CTRL` ([doc/interface.rst](doc/interface.rst),
-"Counter hold"), as a metal-only change of 1.2's ECO layout through 18 spare cells, with its own
-sign-off configuration `signoff/aosta_pbuf_metal.toml` at the same limits
-([doc/plan.rst](doc/plan.rst), "Metal-only change of release 1.3"). The frozen design's RTL, bench
-and scripts stay 1.2's; the RTL, reference-model and bench changes are patches in `eco/` that make
-applies to a copy. `make metal` checks 1.2's DEFs and netlists against the SHA-256 list of a
-5e74dc8 build, patches the ECO database, and `make signoff` also signs off the patched layout.
-The release commit of 1.3 is the one that adds `aosta_pbuf_metal`'s rows to
-[runs/signoff.csv](runs/signoff.csv). They come from run r33
-([runs/r33_release_1_3.rst](runs/r33_release_1_3.rst)), `make signoff RECORD=--record` from a
-fresh clone of 4debf79 with an empty build folder and HOME, whose three sign-offs passed (lock
-not applicable there, as the clone had no lock folder beside it) and whose own checks all passed.
-The patch reads setup +26.7 ps at SS against 1.2's +33.5 ps, hold +4.3 ps, power 133.91 mW and IR
-drop 1.89%, with no cell added, removed, resized or moved, every layer up to M1 equal to the ECO
-build's, and the LEF equal. The development runs of the patch are r32
-([runs/r32_metal_patch.rst](runs/r32_metal_patch.rst)). 1.3's release run from a clean checkout
-has not been made yet.
 
 Three builds are signed off at the specification's limits by the machine's `signoff` command,
 which is the project's sign-off:
@@ -55,10 +66,10 @@ which is the project's sign-off:
 * the patched layout of release 1.3, `signoff/aosta_pbuf_metal.toml`: the ECO build with the
   metal-only counter hold, judged under the updated kit.
 
-`make signoff RECORD=--record` from a fresh clone of 19d50b0 (run r30) wrote 1.2's figures, and
-5e74dc8 commits them. `make signoff THREADS=8 RECORD=--release` from a fresh clone of 5e74dc8 with
-an empty build folder and HOME (run r31, 160 minutes) then rebuilt both builds, and release 1.1
-from its commit for the comparison, and ended with no failed step:
+For release 1.2, `make signoff RECORD=--record` from a fresh clone of 19d50b0 (run r30) wrote its
+figures, and 5e74dc8 commits them. `make signoff THREADS=8 RECORD=--release` from a fresh clone
+of 5e74dc8 with an empty build folder and HOME (run r31, 160 minutes) then rebuilt both builds,
+and release 1.1 from its commit for the comparison, and ended with no failed step:
 
 ```
 SIGNOFF PASS aosta_pbuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -75,7 +86,7 @@ the same, 1,190 spares as listed, LEF equal) with its self-test all passed. r31'
 62 reports and views other than the GDS are byte for byte r30's; its GDS files differ from r30's
 only in the dates of the library and structure headers.
 
-| target | specification | 1.2 frozen (5e74dc8, r30) | 1.2 ECO (5e74dc8, r30) | 1.3 patched ECO (r33) |
+| target | specification | 1.2 frozen (5e74dc8, r30) | 1.2 ECO (5e74dc8, r30) | 1.3 patched ECO (92d098d, r33) |
 | --- | --- | --- | --- | --- |
 | core clock, setup at SS with 5% OCV | 952 ps, slack at least 0; 1.2 at least 1.0's +13.4 / +9.5 ps | +58.5 ps | +33.5 ps | +26.7 ps |
 | hold at FF, both modes | slack at least 0 | +4.9 ps | +4.3 ps | +4.3 ps |
@@ -116,7 +127,7 @@ Checks that sign-off found not applicable:
 * `faults`: the project lists no faults of its own for sign-off to plant. The bench's strength is
   judged by the mutants check.
 * `record` (in r30 and r33): those runs wrote their figures to `runs/signoff.csv` with `--record`
-  instead of comparing them. The release run r31 compared 1.2's, and they passed.
+  instead of comparing them. The release runs r31 and r34 compared them, and they passed.
 * `lock` (in r33 only): that clone had no lock folder beside it to compare with.
 
 The frozen RTL's planned size is 53,460 cells at `RESEQ_DEPTH` 5, 7% above the requirement's
@@ -138,13 +149,13 @@ Open ([signoff/pending](signoff/pending) lists the first):
   at its own late clock, with uncertainty, library hold and the flow's margin on top. The tree
   stage leads the ingress gates only where a buffer gives 10 ps at SS, which 1.2's tree does not
   (5.4 ps, r29).
-* Release 1.3's release run from a clean checkout has not been made; its record run r33 passed.
-  `make metal-timing` is the scripted timing step of a metal-only patch (design review S15). The
+* `make metal-timing` is the scripted timing step of a metal-only patch (design review S15). The
   trial patch on the close database (`make spare-patch-trial`, r29) keeps its own procedure.
 * `make spare-report` was not run on the patched database; the views' spare list marks the 18
   spares in use, and `make metal-compare` finds the 1,190 spares as listed.
-* In r33 the wiring of two of the 30 changed nets (`event_counted_n_1`, `event_counted_n_5`) lay
+* In r33 and r34 the wiring of two of the 30 changed nets (`event_counted_n_1`, `event_counted_n_5`) lay
   outside the 120 windows that the DRC checked.
+* 1.3's power is 1.2's ECO build's (133.91 mW), so 1.2's power miss above stands in 1.3 too.
 * 1.3's block setup at SS falls 6.8 ps below 1.2's ECO (+26.7 against +33.5 ps): the hold reaches
   the `OUT*_CELLS` gates of group 2 over 20 um from group 15, ahead of the counter's ripple
   incrementer (r32).
